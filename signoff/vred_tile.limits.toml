@@ -1,0 +1,24 @@
+# vred_tile: one of the eight hardened adder tiles
+kind = "block"
+kit = "asap7"
+cells = 40000                       # twice the tile estimate of 20,000 cells
+
+[limits]
+ir_drop_pct = 1.0                   # the tile's share of the 3% static drop per rail
+
+[routing]
+top_layer = "M5"                    # tiles route on M1 to M5
+
+# clk_core at 800 MHz, SS 0.63 V 100 C; hold is also met at FF
+[[timing.clock]]
+name = ["clk_core"]
+modes = ["func"]
+period_ns = 1.25
+uncertainty_ns = [0.008, 0.030]
+
+# scan shift at 100 MHz
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
