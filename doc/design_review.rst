@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan of the reduction sequencer was reviewed before any design work by reviewers who saw only the
+requirements and the plan. Each finding below gives a case that breaks the plan, its severity, the change that
+the plan now carries, and the testbench run or flow run that covers it. Testbench runs are named by their
+plusargs (``test=lone`` and so on); see the testbench section of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A reduction parked by one slot is taken again one or two slots later and reads park SRAMs A and B before
+       the park write has landed. A lone 2-beat reduction of all ones whose second beat is one cycle late returns
+       17.0 in place of 33.0. A seed used right after it is accepted races the same way.
+     - high
+     - Park bypass: every captured sum, its flags and count, and every accepted seed are held until the SRAM can
+       return them. The inject path takes the newest entry that matches the tag.
+     - ``test=lone`` (73 and 74 reductions round robin, 2- and 3-beat lone reductions with one beat late by 1, 2
+       and 3 cycles, seed and first beat in consecutive cycles)
+   * - R2
+     - Back-to-back short tree reductions leave one leftover each at level 1 while the next reduction streams.
+       Five values wait at level 1 against room for four, and steady streams of 3- or 5-beat trees keep 12 to
+       19 values waiting, so a value is lost or two reductions mix.
+     - high
+     - A shared leftover store tagged by reduction and level, sized by the project's cycle model of the schedule
+       at the real loop delay. The intake holds a new tree's first beat while the store could overflow. Finishing
+       adds go oldest reduction first, and trees start in intake order.
+     - ``test=tree_short`` (3+3, 3+1, 5+3, 3+3+64, twenty 5-beat and forty 3-beat trees back to back,
+       ``tree_beats_per_cycle`` on back-to-back 1- to 9-beat trees), ``test=tree_long``
+   * - R3
+     - If a skid entry is freed only when adder 1 takes lane 2k+1, the credit loop is 7 to 9 cycles and a depth of
+       6 to 8 feeds 0.67 to 1.0 pairs per cycle, so a valid slot can meet an empty skid buffer.
+     - high
+     - An entry is freed when adder 0 takes it. One 4-stage delay line carries lane 2k+1 in ordered mode and the
+       ring value in tree mode, so the credit loop is at most 6 cycles.
+     - ``test=workload`` with the empty-skid assertion of the tile, and the credit loop count in the
+       specification. The run at ``SKID_DEPTH`` = 6 is listed as open until it is scripted.
+   * - R4
+     - Ready outputs from synchronously reset flops complete a handshake on the edge that clears the intake, so
+       a beat or seed is accepted and lost. A reset on the pass-through would put logic in its path and drop load
+       returns during a core reset.
+     - high
+     - ``op_ready``, ``seed_ready`` and ``res_valid`` are gated after their flops by the asynchronously asserted
+       reset, with a written timing exception. Hop and pass-through flops have no reset. Every unit of a domain
+       leaves reset on the same edge.
+     - ``test=reset_core`` (core reset in mid-traffic, an access in the first cycle after it, pass-through
+       checked through the reset)
+   * - R5
+     - The configuration across a reset of one domain. A level synchronizer pushes the APB reset value into the
+       core, a write handshake leaves the core's copy at its reset value after a core-only reset, and a toggle
+       handshake makes a phantom access.
+     - high
+     - After its own reset the core asks for a fresh copy of CTRL and holds ``op_ready`` and ``seed_ready`` low
+       until it arrives. An APB-only reset sends nothing to the core. Core-register accesses during a core reset
+       end with ``apb_pslverr``.
+     - ``test=reset_core`` (APB write then core-only reset, APB access during the core reset),
+       ``test=reset_apb`` (APB-only reset in mid-traffic)
+   * - R6
+     - A seed offered after its reduction's beats. The beats fill all 128 entries, the beat that would finish
+       the seed's source reduction is refused, and the block deadlocks.
+     - high
+     - Interface rule: a seed is offered no later than its first beat, and the seed handshake never waits for the
+       operand port.
+     - ``test=seed`` (seeds 0, 1 and 100 cycles before the first beat and in the same cycle)
+   * - R7
+     - Results parked as done under ``res_ready`` back-pressure starve. Above 72 reductions in flight every slot
+       parks and unparks, so the park read port is never free for a drain and the tags stay busy.
+     - medium
+     - Done results are read back ahead of unparks at the cost of one empty slot each. The drain list is kept in
+       flops, and the result FIFO's full count includes results already decided for it.
+     - ``test=backpressure`` (80 reductions round robin with ``res_ready`` low for 40 and 400 cycles)
+   * - R8
+     - Same-tag races in the scheduler's tables. A beat linked while the tag's last queued beat is taken becomes
+       unreachable, and a park and a beat arrival in one cycle mark the tag ready twice or never.
+     - medium
+     - A stated priority and bypass for enqueue against dequeue and for beat arrival against park.
+     - ``test=seed`` (beats of one tag 0, 1 and 2 cycles either side of its dequeue and of its park)
+   * - R9
+     - Level entries carried only value and tag, so flags raised in tree beat slots were lost and a null had no
+       encoding.
+     - medium
+     - Every level and leftover entry holds the value, a null bit, the five flags and the tag.
+     - ``test=tree_short`` (2-beat tree whose first beat overflows, trees with all-masked beats)
+   * - R10
+     - No limit on tree length, level count or counter width.
+     - medium
+     - At most 4,096 beats per tree reduction. The 4,096th beat closes the reduction and later beats are dropped
+       and recorded.
+     - ``test=tree_long`` (the longest legal tree and one beat over it)
+   * - R11
+     - Decisions for far tiles had nowhere to wait, and a feeder could read an entry before the write pipeline
+       delivered its new data to that column.
+     - medium
+     - A decision delay line along the band with a tap for each feeder and at least the write pipeline's stages.
+       An entry is freed after tile 7's lanes have been read.
+     - ``test=seed`` (lone 1-beat reduction into a reused entry), ``test=workload``
+   * - R12
+     - Misuse: orphan beats leak entries, a beat after ``op_last`` restarts a finished reduction, a legal first
+       beat after its own seed is flagged, and assertions that stop the testbench make the error register
+       untestable.
+     - medium
+     - A misuse list with outcomes (recorded, offending item dropped, other tags unaffected). Protocol monitors
+       live in the testbench and are switched off in the misuse run.
+     - ``test=misuse``
+   * - R13
+     - The intake bus cannot run along the band, since the SRAMs block M1 to M4 and about 1,100 nets would cross
+       column one's SRAMs on M6 alone. A 2:1 outline at 54% also gives a band shorter than the SRAMs if
+       utilization counts macros.
+     - high
+     - Intake lanes run on M6 over the tile rows, the tile grid ends on M5, the band height comes from the SRAMs,
+       the park SRAMs stand beyond column one, and utilization is the top's standard-cell share of its free area.
+     - Trial placement and global route of the top with the intake bus. The floorplan check measures channels,
+       band and utilization.
+   * - R14
+     - The top's 14,000-cell estimate leaves out 2,048 mask bits, tag queues, ready order and level buffers
+       (about 30,000 cells), and the tile lands near 16,500 cells at a skid depth of 8.
+     - medium
+     - The size table is based on a bit inventory. ``SKID_DEPTH`` is set to come nearest 20,000 cells per tile, and
+       the planned sizes are corrected to the counts.
+     - First synthesis cell counts per unit, recorded with the runs
+   * - R15
+     - With the hop register at the tile output, every inter-tile path ended in operand select and exponent
+       compare, so no hop was flop to flop.
+     - medium
+     - The hop register sits at the tile input.
+     - Placed timing report of the hop paths
+   * - R16
+     - The lone-latency margin was stated as about 2 cycles, while the stages sum to 72n + 6 to 8 and a
+       multi-cycle dequeue gives 72n + 9.
+     - medium
+     - A stage-by-stage count in the specification, and the new-reduction decision one cycle after the SRAM write.
+     - ``test=lone`` (``lone_latency_excess_cycles`` on 1-, 2- and 3-beat lone reductions)
+
+Lower findings were also taken into the plan. Results leave in completion order and the testbench matches them by
+tag. The throughput figures are measured after warm-up with round-robin traffic. The clock gates' test enable is
+``scan_en``. The platform's SRAM model has the wrong ports, so the project keeps its own model of the Liberty pins,
+which returns X for a read and a write of one address in one cycle. The SRAM views are typical-only, so every
+figure through an SRAM is an estimate, and the SRAMs' 50 ps input hold needs buffers at their pins. M8 and M9
+need a resistance before the flow's drop analysis. The tile's port budgets are derived from the top's, and the
+pass-through corridor on M7 is about 50 um wide.
