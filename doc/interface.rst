@@ -1,0 +1,576 @@
+Interface of vred
+=================
+
+The block has three handshake ports on clk_core (operand intake, seed and result), the load-return pass-through on
+clk_core, an APB slave on pclk, and scan ports. Its behaviour behind the ports, the misuse list and the resets are
+described in the specification (doc/plan.rst). This document gives what is seen at the ports and registers.
+
+Ports
+-----
+
+In the column "in reset", a value applies while the reset of the port's clock domain is asserted. Data outputs
+without a reset value are meaningful only with their valid bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 7 10 20 37
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - In reset
+     - Meaning
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     -
+     - Core clock, 1.25 ns
+   * - ``pclk``
+     - in
+     - 1
+     -
+     -
+     - APB clock, 5.0 ns, asynchronous to clk_core
+   * - ``rst_core_n``
+     - in
+     - 1
+     - clk_core
+     -
+     - Core reset, active low, asserted asynchronously
+   * - ``rst_apb_n``
+     - in
+     - 1
+     - pclk
+     -
+     - APB reset, active low, asserted asynchronously
+   * - ``op_valid``
+     - in
+     - 1
+     - clk_core
+     - ignored
+     - A beat is offered
+   * - ``op_ready``
+     - out
+     - 1
+     - clk_core
+     - 0, at once
+     - The block takes the offered beat
+   * - ``op_data``
+     - in
+     - 1024
+     - clk_core
+     - ignored
+     - Element i (0 to 15) is ``op_data[64*i+63:64*i]``, binary64
+   * - ``op_mask``
+     - in
+     - 16
+     - clk_core
+     - ignored
+     - ``op_mask[i]`` = 1: element i takes part. 0: element i is a null.
+   * - ``op_tag``
+     - in
+     - 7
+     - clk_core
+     - ignored
+     - Reduction tag
+   * - ``op_mode``
+     - in
+     - 1
+     - clk_core
+     - ignored
+     - 0 ordered, 1 tree. Read on the first beat only.
+   * - ``op_first``
+     - in
+     - 1
+     - clk_core
+     - ignored
+     - First beat of a reduction
+   * - ``op_last``
+     - in
+     - 1
+     - clk_core
+     - ignored
+     - Last beat of a reduction. A beat can be both first and last.
+   * - ``seed_valid``
+     - in
+     - 1
+     - clk_core
+     - ignored
+     - A seed is offered
+   * - ``seed_ready``
+     - out
+     - 1
+     - clk_core
+     - 0, at once
+     - The block takes the offered seed
+   * - ``seed_data``
+     - in
+     - 64
+     - clk_core
+     - ignored
+     - Initial partial sum, binary64
+   * - ``seed_tag``
+     - in
+     - 7
+     - clk_core
+     - ignored
+     - Tag of the seed's reduction
+   * - ``res_valid``
+     - out
+     - 1
+     - clk_core
+     - 0, at once
+     - A result is offered
+   * - ``res_ready``
+     - in
+     - 1
+     - clk_core
+     - ignored
+     - The receiver takes the offered result
+   * - ``res_data``
+     - out
+     - 64
+     - clk_core
+     - not reset
+     - Result, binary64
+   * - ``res_flags``
+     - out
+     - 5
+     - clk_core
+     - not reset
+     - NV (bit 4), DZ, OF, UF, NX (bit 0), ORed over the reduction
+   * - ``res_tag``
+     - out
+     - 7
+     - clk_core
+     - not reset
+     - Tag of the result
+   * - ``ld_in_data``, ``ld_in_be``, ``ld_in_valid``
+     - in
+     - 512, 64, 1
+     - clk_core
+     - passed on
+     - Load return from the south neighbour
+   * - ``ld_out_data``, ``ld_out_be``, ``ld_out_valid``
+     - out
+     - 512, 64, 1
+     - clk_core
+     - ``ld_in_*`` one cycle earlier
+     - ``ld_in_*`` delayed by one clk_core cycle, in both modes and through either reset. No logic and no
+       reset on this path.
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - pclk
+     - ignored
+     - APB controls (AMBA 3 APB)
+   * - ``apb_paddr``
+     - in
+     - 12
+     - pclk
+     - ignored
+     - Byte address. Bits 1:0 are ignored.
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - pclk
+     - ignored
+     - Write data. Bits 31:6 are not used by any register.
+   * - ``apb_prdata``
+     - out
+     - 32
+     - pclk
+     - 0
+     - Read data, 0 outside the completing cycle of a read
+   * - ``apb_pready``
+     - out
+     - 1
+     - pclk
+     - 0, at once
+     - Completes the access
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - pclk
+     - 0
+     - Error response, valid in the completing cycle
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     -
+     - Scan shift enable and test enable of the clock gates. Must be 0 in functional use.
+   * - ``scan_mode``
+     - in
+     - 1
+     - both
+     -
+     - Test mode, passes the raw resets around their synchronizers. Must be 0 in functional use.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 40 each
+     - both
+     -
+     - Scan chains. Chain 4k+j is chain j of tile k (k = 0 to 7, j = 0 to 3), chains 32 to 38 shift on
+       clk_core in the top and chain 39 on pclk. ``scan_out`` is 0 in the RTL, since the chains are
+       stitched in the layout.
+
+"At once" means that the output is gated by the raw reset port after its flop, so it falls asynchronously with
+the reset.
+
+Port timing
+~~~~~~~~~~~
+
+Budgets are the delays outside the block, counted from the mean clock arrival at the registers, in functional
+mode. All inputs are driven by ``BUFx4_ASAP7_75t_L`` and all outputs drive 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Ports
+     - Edge
+     - Budget
+   * - ``op_*``
+     - west
+     - 450 ps in, 450 ps out
+   * - ``seed_*``, ``res_*``
+     - east, beside the south row
+     - 500 ps in, 500 ps out
+   * - ``ld_in_*``, ``ld_out_*``
+     - south in, north out
+     - 550 ps at each edge
+   * - ``apb_*``
+     - east, beside the north row
+     - 2.0 ns in, 2.0 ns out
+
+The budgets of the scan ports, and those of all ports in mode ``shift``, are set by the constraints of each mode.
+
+Handshakes
+----------
+
+The operand, seed and result ports use valid and ready. A transfer happens on a rising edge of clk_core at which
+valid and ready are both 1. A source that raises valid keeps valid and its data unchanged until the transfer. The
+block relies on this at its inputs and keeps it at the result port. The ready outputs do not depend on the valid
+inputs or the data, and all outputs come from flops, except the reset gates of ``op_ready``, ``seed_ready``,
+``res_valid`` and ``apb_pready``. Each port carries at most one transfer per cycle.
+
+The APB port follows AMBA 3 APB. An access has a setup phase with ``apb_psel`` high and ``apb_penable`` low, and
+access phases with both high until ``apb_pready`` is 1. ``apb_prdata`` and ``apb_pslverr`` are valid in the cycle
+in which ``apb_pready`` is 1.
+
+Tile ports
+----------
+
+``vred_tile`` has one parameter, ``SKID_DEPTH``, whose default is the chosen depth of 12. The top does not override
+it. All ports are on clk_core. Cycle numbers count from a slot's value on ``ring_in_*`` in cycle t.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 7 65
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk_core``
+     - in
+     - 1
+     - Core clock
+   * - ``rst_core_n``
+     - in
+     - 1
+     - Synchronous reset from the top's synchronizer. It clears the valid bits only.
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan enable and test enable of the clock gates
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     - The tile's four chains. ``scan_out`` is 0 in the RTL.
+   * - ``ring_in_valid``, ``ring_in_tag``, ``ring_in_mode``, ``ring_in_kind``, ``ring_in_last``
+     - in
+     - 1, 7, 1, 2, 1
+     - Slot control from the previous tile (tile 0: from tile 7). Kind (0 ordered, 1 tree beat, 2 combine,
+       3 finishing) and last are carried for the scheduler.
+   * - ``ring_in_value``, ``ring_in_null``, ``ring_in_flags``
+     - in
+     - 64, 1, 5
+     - Ring value, its null bit and its flags. The hop register takes them in cycle t + 1.
+   * - ``ring_out_*``
+     - out
+     - as ``ring_in_*``
+     - The slot after both adders, from the registers of adder 1's last stage and the tag pipeline, valid in
+       cycle t + 9. ``ring_out_flags`` is the OR of the carried flags and adder 1's flags, one gate after
+       their registers.
+   * - ``inject_ctl``
+     - in
+     - 1
+     - 1: the slot entering adder 0 takes valid, tag, mode, kind and last from ``inject_*``. Tiles 1 to 7 tie it
+       to 0. The scheduler holds it at 1 after reset.
+   * - ``inject_load``
+     - in
+     - 1
+     - With ``inject_ctl``: value, null and flags also come from ``inject_*``, else from the hop register
+   * - ``inject_valid``, ``inject_tag``, ``inject_mode``, ``inject_kind``, ``inject_last``, ``inject_value``,
+       ``inject_null``, ``inject_flags``
+     - in
+     - 1, 7, 1, 2, 1, 64, 1, 5
+     - Injected slot, from registers loaded on the same edge as the hop register
+   * - ``feed_valid``
+     - in
+     - 1
+     - Push one entry into the skid buffer
+   * - ``feed_lane0``, ``feed_lane1``
+     - in
+     - 64 each
+     - Elements 2k and 2k+1 of the beat, or the scheduler's two values at tile 0
+   * - ``feed_mask``
+     - in
+     - 2
+     - 1: element present. 0: null.
+   * - ``feed_check``
+     - in
+     - 7
+     - Tag of the slot for which the entry is meant
+   * - ``feed_credit``
+     - out
+     - 1
+     - One registered pulse for each entry that adder 0 takes, one cycle after the take
+
+A valid slot takes the head entry of the skid buffer in the cycle in which it enters adder 0 (t + 1). That entry
+must exist and its check tag must equal the slot's tag.
+
+Registers
+---------
+
+The registers are 32 bits wide at word addresses. ID and CTRL live on the pclk side. ERR, ERR_TAG and the counters
+live on the clk_core side and are reached through a request and acknowledge handshake.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 11 8 14 58
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - ID
+     - RO
+     - 0x5652_0100
+     - Identification ("VR", version 1.0)
+   * - 0x004
+     - CTRL
+     - RW
+     - 0x0000_0001
+     - Bit 0 ``ENABLE``: 1 lets the operand and seed ports accept. Every write is copied to the core. Reads
+       return the APB-side value.
+   * - 0x008
+     - ERR
+     - RW1C
+     - 0
+     - Bits 5:0, one sticky bit for each error code. Writing 1 clears a bit. A misuse in the same cycle as the
+       clearing write sets its bit.
+   * - 0x00C
+     - ERR_TAG
+     - RO
+     - 0
+     - Bits 6:0 the tag and bits 10:8 the code of the first misuse recorded while ERR was all zero. Bit 31 is
+       1 while ERR is not zero. Reads 0 while ERR is zero.
+   * - 0x010
+     - BEATS
+     - RO
+     - 0
+     - Beats transferred on the operand port, dropped ones included, wrapping at 32 bits
+   * - 0x014
+     - RESULTS
+     - RO
+     - 0
+     - Results transferred on the result port, wrapping at 32 bits
+   * - 0x018
+     - PARKS
+     - RO
+     - 0
+     - Writes of a captured sum into park SRAM A (parks and done-parks), wrapping at 32 bits
+   * - other
+     -
+     -
+     -
+     - ``apb_pslverr`` = 1, read data 0, writes ignored
+
+Writes to ID and to the read-only core registers are ignored without an error. The reset values of ID and CTRL apply
+after ``rst_apb_n``, and those of the core registers after ``rst_core_n``.
+
+Access times
+~~~~~~~~~~~~
+
+The times count in pclk cycles from the start of the setup phase to the edge that completes the access, unless the
+row says otherwise. The bounds include one extra cycle at each synchronizer for metastability.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Access
+     - Bound
+   * - ID, CTRL, unmapped address
+     - 2 cycles (no wait state). 3 cycles if the setup phase falls in the two cycles after ``rst_apb_n``
+       rises.
+   * - Core register, core out of reset
+     - 10 cycles (at most 8 wait states)
+   * - Core register refused because the core is seen in reset
+     - 2 cycles with ``apb_pslverr``, 3 cycles in the two cycles after ``rst_apb_n`` rises
+   * - CTRL write to the core's copy
+     - 10 cycles (50 ns) from the edge that completes the write until the core holds the written value.
+       ``op_ready`` and ``seed_ready`` follow one clk_core cycle later.
+   * - Fresh copy after a core reset
+     - ``op_ready`` and ``seed_ready`` can be 1 at most 28.75 ns after ``rst_core_n`` rises (5.5 pclk cycles
+       and one clk_core cycle), when the copy has ``ENABLE`` set
+
+Error codes
+-----------
+
+The code is the bit index in ERR and the value in ERR_TAG bits 10:8. The conditions and outcomes are in the misuse
+section of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Code
+     - Name
+     - Recorded for
+   * - 0
+     - ``SEED_BUSY``
+     - A seed for a busy tag
+   * - 1
+     - ``FIRST_BUSY``
+     - A first beat for a tag whose reduction already has one
+   * - 2
+     - ``NO_FIRST``
+     - A beat without ``op_first`` for a tag with no open reduction
+   * - 3
+     - ``AFTER_LAST``
+     - A beat without ``op_first`` after the reduction's last beat
+   * - 4
+     - ``TREE_OPEN``
+     - A tree first beat while another tree reduction is open
+   * - 5
+     - ``TREE_LONG``
+     - A beat after the 4,096th of a tree reduction
+
+Requests that meet
+------------------
+
+Where two requests meet on one address, entry or resource, the outcome is as follows. Where the table says that
+the order is free, the testbench must accept either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - Park of a tag and a later take of the same tag
+     - A take decided one to three cycles after the park decision gets the parked sum and flags from the park
+       bypass, and the SRAM is not read. A later take reads the SRAM after the write has landed. A tag cannot be
+       parked and taken in the same cycle.
+   * - Capture at the head and a seed, both for the park write port
+     - The capture (park or done-park) is written first. The seed waits in the seed queue.
+   * - Seed write and the first take of its reduction
+     - The reduction is made ready in the cycle of the seed's write decision and is read one cycle after the
+       write at the earliest, so the SRAM returns the seed.
+   * - Seed and first beat of one tag in the same cycle
+     - Both are accepted. The seed write makes the tag ready once, whether it lands in the cycle of the beat's
+       link or later.
+   * - Beat linked while its tag's last queued beat is taken
+     - The queue's head is updated one cycle after the take, so the new beat becomes the head. No beat is lost.
+   * - Beat linked in the cycle in which its tag's slot is decided
+     - The slot continues with that beat (or with the queue's head, if the queue holds beats), and the tag does
+       not park.
+   * - Beat linked in the cycle after its tag parked
+     - The tag becomes ready once and is taken from the ready list.
+   * - Seed or first beat for a tag in the cycle after its result's transfer
+     - Accepted as a new reduction.
+   * - Seed or first beat for a tag in the same cycle as its result's transfer
+     - Misuse: ``SEED_BUSY`` or ``FIRST_BUSY``, item dropped.
+   * - Done-parked result and a ready reduction, for a free slot
+     - The done result is drained first and the slot stays empty. Among several done results the order is
+       free.
+   * - Done-parked result and a finishing result, in one slot
+     - The finishing result is sent. The done result waits for the next free slot.
+   * - Write and read of one operand SRAM entry in one cycle
+     - Does not occur. An entry is written at least three cycles after feeder 7's read, and each feeder
+       reads it after its column's write. The SRAM model returns X for such a read.
+   * - Write and read of one park SRAM word in one cycle
+     - Does not occur. The read is replaced by the park bypass.
+   * - Beat buffer entry freed and allocated in the same cycle
+     - The freed entry can be allocated from the next cycle.
+   * - Seed misuse and beat misuse in the same cycle
+     - Both bits are set. The beat's misuse is recorded first in ERR_TAG.
+   * - Write of 1 to an ERR bit and a misuse of the same code in one cycle
+     - The bit stays set. ERR_TAG captures the misuse if ERR is zero after the write.
+   * - Read of a counter while it counts
+     - Returns the value before or after the event. The order is free.
+   * - CTRL write while the core is in reset
+     - The core takes the written value with its fresh copy after the release.
+   * - Two CTRL writes back to back
+     - The core ends with the second value within the CTRL bound after the second write.
+   * - ``ENABLE`` cleared with reductions in flight
+     - ``op_ready`` and ``seed_ready`` fall. Beats and seeds already accepted are summed and their results are
+       sent. A reduction whose remaining beats cannot enter stays busy.
+   * - APB access to ID or CTRL during a core reset
+     - Served normally
+   * - APB access to a core register during a core reset
+     - An access whose setup phase starts at least 3 pclk cycles after ``rst_core_n`` falls, and no later than its
+       rise, ends with ``apb_pslverr`` and read data 0, without wait states. A write has no effect. An access
+       that starts closer to either edge ends with an error, with the value before the reset, or with the value
+       after the reset. It does not hang.
+   * - APB access in the first pclk cycle after a core reset
+     - ID and CTRL are served normally. A core-register access returns data if its setup phase starts at least
+       3 pclk cycles after ``rst_core_n`` rises, otherwise it may end with ``apb_pslverr``.
+   * - APB access during an APB reset
+     - ``apb_pready`` is 0 and the access is abandoned. An ERR clear whose request had reached the core may still
+       take effect.
+   * - APB access in the first pclk cycle after an APB reset
+     - Served, with one extra cycle (see the access times)
+   * - Beat or seed offered in the first cycle after a core reset
+     - Waits while ``op_ready`` or ``seed_ready`` is 0, then is accepted normally
+
+Configuration after each reset
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - State
+     - After a core reset alone
+     - After an APB reset alone
+     - After both
+   * - CTRL on the APB side
+     - Unchanged
+     - 0x0000_0001
+     - 0x0000_0001
+   * - Core's copy of ``ENABLE``
+     - A fresh copy of the APB-side value, within the bound above. Until then ``op_ready`` and ``seed_ready``
+       are 0.
+     - Unchanged. It can differ from the value that CTRL reads.
+     - 1, after the fresh copy
+   * - ERR, ERR_TAG
+     - 0
+     - Unchanged
+     - 0
+   * - BEATS, RESULTS, PARKS
+     - 0
+     - Unchanged, still counting
+     - 0
+   * - Tags, reductions, results
+     - All idle, all dropped
+     - Unchanged
+     - All idle, all dropped

@@ -1,0 +1,824 @@
+Reduction sequencer vred
+========================
+
+The reduction sequencer sums vectors of binary64 values for the vector unit of one core. It takes beats of 16
+elements from the register file read stage, adds them on a ring of 16 adders of four cycles each, and returns one
+binary64 result with its five IEEE flags for each tagged reduction. Up to 128 reductions can be in flight, each
+named by a 7-bit tag. A reduction is summed either strictly left to right from its seed (ordered mode) or as a
+tree over the beats (tree mode).
+
+The block is built in ASAP7 for 800 MHz at the slow corner as two levels. The hardened tile ``vred_tile`` holds two
+adders and is placed eight times. The top ``vred`` holds the 18 SRAMs, the slot scheduler, the ports, the APB
+registers and the pass-through register of the load-return bus. The ports and registers are specified in the
+interface document (doc/interface.rst).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Instance
+     - Module
+     - Contents
+   * - ``u_intake``
+     - ``vred_intake``
+     - Operand port, per-tag misuse checks, free list and credits of the 128-entry beat buffer, write pipeline
+       to the four SRAM columns
+   * - ``u_seed``
+     - ``vred_seed``
+     - Seed port, busy check of the seed's tag, merge of misuse reports
+   * - ``u_sched``
+     - ``vred_sched``
+     - Slot table of 72 entries, per-tag tables, beat queues, ready list (``u_ready``), park bypass, seed
+       queue, result credits, drain list, inject registers of tile 0, and the tree engine (``u_tree``,
+       ``vred_sched_tree``) with the tree schedule, level buffers and leftover store
+   * - ``u_park_ram_a``, ``u_park_ram_b``
+     - ``vred_sram_128x64``
+     - Park SRAM A (partial sum, seed or finished result) and park SRAM B (null bit and flags), one word per tag
+   * - ``u_feed0`` to ``u_feed7``
+     - ``vred_feed``
+     - One per tile: a tap of the decision line, 2 x 128 mask flops, the read of the tile's two lanes, the
+       skid credit count
+   * - ``u_lane_ram0`` to ``u_lane_ram15``
+     - ``vred_sram_128x64``
+     - Operand SRAMs, one lane each. Lanes 2k and 2k+1 belong to tile k.
+   * - ``u_tile0`` to ``u_tile7``
+     - ``vred_tile``
+     - Hop register, skid buffer, adders ``u_add0`` and ``u_add1`` (``vred_fpadd``), 4-stage delay line,
+       tag pipeline
+   * - ``u_result``
+     - ``vred_result``
+     - Result FIFO and result port, tag release
+   * - ``u_apb``
+     - ``vred_apb``
+     - APB registers (pclk), core registers and the configuration copy (clk_core), all clock crossings
+   * - ``u_ldpass``
+     - ``vred_ldpass``
+     - 577 pass-through flops
+   * - ``u_rst_core``, ``u_rst_apb``
+     - ``vred_rst_sync``
+     - Reset synchronizers of clk_core and pclk
+
+The SRAMs are the ASAP7 macro ``fakeregfile_128x64`` (128 words of 64 bits, one read port and one write port,
+8.36 x 33.6 um), instantiated as ``u_macro`` inside the wrapper ``vred_sram_128x64``. A read returns its word in the
+cycle after ``rd_en``. Clock gates sit behind ``vred_clock_gate`` (``ICGx1_ASAP7_75t_R``) and synchronizers
+behind ``vred_sync``.
+
+Arithmetic
+----------
+
+Every add is binary64 with round to nearest even. Subnormal inputs and outputs are kept, and a NaN result is
+always the canonical quiet NaN 0x7FF8000000000000. NV is raised for inf - inf and for a signaling NaN operand. OF
+comes with NX on overflow, and NX is raised for any inexact result. An add cannot raise DZ or produce a tiny
+inexact result, so DZ and UF stay 0 in practice. The flags of a reduction are the OR over all its adds.
+
+A masked element is a null operand. An add with one null operand returns the other operand unchanged, bit for
+bit and without flags, even when that operand is a signaling NaN. Two nulls give a null. A reduction whose
+elements are all masked returns its seed unchanged with flags 0.
+
+The C model in model/ defines the results bit-exactly in both modes. Operand order inside one add does not
+change the result, since addition is commutative and NaN results are canonical.
+
+The ring
+--------
+
+The 16 adders form a ring through the eight tiles. Each tile passes a value through its hop register (1 cycle),
+adder 0 (4 cycles) and adder 1 (4 cycles), so a lap of the ring takes 8 x 9 = 72 cycles and the ring holds 72
+slots. The hop register takes the previous tile's last adder register directly, so each hop is flop to flop with
+no logic between.
+
+The head of the ring is the output of tile 7. A slot is at the head in cycle t when its value is on tile 7's ring
+output. In that cycle the value goes to tile 0's hop register and to the scheduler's capture register. The
+scheduler can replace the slot's contents through tile 0's inject input, whose registers are loaded on the edge
+that ends cycle t, and adder 0 of tile 0 takes the slot in cycle t + 1. Tile k's adder 0 takes the slot in cycle
+t + 1 + 9k, and the slot is back at the head in cycle t + 72.
+
+Each slot carries its valid bit, tag, mode, kind, last-beat bit, value, null bit and flags. In an ordered slot
+adder 0 adds lane 2k to the ring value and adder 1 adds lane 2k+1 four cycles later. In a tree slot adder 0 adds the
+tile's two lanes and adder 1 adds that pair to the ring value. The delay line carries lane 2k+1 in ordered mode and
+the ring value in tree mode.
+
+Slot scheduler
+--------------
+
+The scheduler keeps a table of the 72 slots, indexed by a slot counter that runs modulo 72, and decides for each
+slot in cycle t - 3 what the slot does when it passes the head in cycle t. One slot is decided per cycle. The
+decision leaves the scheduler in cycle t - 2 on the decision line to the feeders.
+
+Slot decisions
+~~~~~~~~~~~~~~
+
+The occupant of a slot is the reduction that the slot carried on its last lap. The decisions are taken in this
+order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 60
+
+   * - Order
+     - Decision
+     - Condition
+   * - 1
+     - Tree slot
+     - The tree schedule claims the slot (see tree mode). An ordered occupant that is not finished parks.
+   * - 2
+     - Continue
+     - The occupant is an ordered reduction, its last beat has not been added, and its next beat is queued or is
+       linked in the decision cycle.
+   * - 3
+     - Park
+     - The occupant is an ordered reduction with no beat ready. Its sum and flags are written to the park SRAMs
+       at its tag.
+   * - 4
+     - Finish
+     - The occupant's last add is done (its last beat in ordered mode, its seed in tree mode). The result goes to
+       the result FIFO if the FIFO has room, and is parked as done otherwise.
+   * - 5
+     - Drain
+     - The slot is free, the result FIFO has room, and the slot's own finish did not send a result. A result that
+       was parked as done is read back and sent, and the slot stays empty.
+   * - 6
+     - Take
+     - The slot is free and the ready list is not empty. The oldest ready reduction takes the slot.
+   * - 7
+     - Take a linked beat
+     - The slot is free, the ready list is empty, and the beat linked in this cycle starts or resumes a
+       reduction whose seed is present. This saves the cycle through the ready list.
+
+A slot that is free after these steps stays empty. A reduction is ready when its seed is present and a beat is
+queued for it while it holds no slot. Ready reductions are served in the order in which they became ready. When
+several become ready in one cycle, the order is: a reduction moved out of its slot by the tree schedule, then the
+reduction of the beat linked in that cycle, then the reduction of the seed written in that cycle.
+
+A reduction that is taken gets its partial sum from park SRAM A (its seed, if it has not started) and, if it has
+started, its flags from park SRAM B. Tile 0 then adds its next beat.
+
+Park bypass
+~~~~~~~~~~~
+
+A park is decided in cycle t - 3 and written to the park SRAMs in cycle t + 1, after the head has captured the
+value. A take of the same tag can be decided in any later cycle. A take decided one, two or three cycles after the
+park is served from the park bypass, which holds the last three captured values, and the SRAM read is not issued.
+When more than one of them matches the tag, the newest is used. A take decided four or more cycles after the park
+reads the SRAM after the write has landed. A reduction is therefore not resumed with a stale sum.
+
+A seed is written to park SRAM A in the first cycle in which the write port is free (see below). Its reduction is
+made ready in the cycle of that write decision, so its first read is issued no earlier than the cycle after the
+write and returns the seed from the SRAM.
+
+Park write port
+~~~~~~~~~~~~~~~
+
+Parks, done-parks and seeds share the write port of park SRAM A. Parks and done-parks (both captures at the head)
+are written first, in the order of the slots. Seeds wait in a queue of four entries in arrival order and are written
+in cycles without a capture. While a seed waits, ``seed_ready`` is low (see the port bounds).
+
+Same-tag races
+~~~~~~~~~~~~~~
+
+The scheduler's tables are written by beat links from the intake, by seed writes and by slot decisions. When two
+of these concern one tag in one cycle or in adjacent cycles, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - A beat is linked in the cycle in which its tag's slot is decided, and the tag's queue is empty
+     - The beat goes straight into the slot, which continues. The tag does not park.
+   * - A beat is linked in the cycle in which its tag's slot is decided, and the tag's queue holds beats
+     - The slot takes the queue's head. The new beat joins the tail.
+   * - A beat is linked in the cycle in which the tag's last queued beat is taken, or in the cycle after
+     - The queue's head is updated one cycle after the take, after that link has landed, so the new beat
+       becomes the head and is not lost.
+   * - A beat is linked in the cycle after its tag parked
+     - The tag no longer holds a slot, so the beat makes it ready once. It is taken from the ready list.
+   * - A beat is linked while the tag waits in the ready list or holds a slot
+     - The beat joins the tag's queue and does not make the tag ready again.
+   * - A seed is written in the cycle in which the first beat of its tag is linked
+     - The seed write makes the tag ready. The link alone does not, so the tag is ready once.
+   * - A first beat is linked before its seed
+     - The beat waits in the queue. The seed write makes the tag ready.
+
+A tag is therefore in at most one slot or one ready list entry at a time.
+
+Done results and the drain list
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The result FIFO holds nine results (the port register and eight behind it). Its full count includes results that
+the scheduler has decided to send and that have not reached it yet. When a reduction finishes while the FIFO is
+full, its result is written to the park SRAMs as done, and its tag is entered in the drain list, which is kept in
+flops. The ring never stops. Done results are read back ahead of any take, one empty slot each (decision 5 above).
+The order in which done results are drained is free. A done tag stays busy until its result has been transferred
+on the result port.
+
+Feeding the tiles
+-----------------
+
+An accepted beat gets a free entry of the 128-entry beat buffer. Its 16 lanes are written at that entry's address
+into the 16 operand SRAMs, and its mask bits into the feeders' mask flops, since the SRAM words hold only data. The
+SRAMs stand in four columns. Column c holds the lanes of tiles c and 7 - c and is written c register stages after
+column 0.
+
+The decision for a slot reaches feeder 0 in cycle t - 2 and passes from feeder to feeder through 9 register stages,
+so feeder k sees it in cycle t - 2 + 9k. Each feeder reads its tile's two lanes of the beat's entry, registers them
+and pushes the pair, with its two mask bits and the slot's tag as check bits, into the tile's skid buffer in cycle
+t + 9k. Adder 0 of tile k takes the pair in cycle t + 1 + 9k. A valid slot makes each feeder push one entry. A
+feeder whose tile adds nothing for the slot pushes mask 00, and an empty slot makes no feeder push. An entry
+returns to the free list after feeder 7 has read it, and it can be written again three cycles later at the
+earliest. A feeder reads an entry only after its write has reached the feeder's column.
+
+For tree combine and finishing slots the scheduler sends two values with their null bits on the decision line.
+Feeder 0 pushes them in place of lanes 0 and 1, with the null bits as masks, and the other feeders push mask 00.
+
+Skid credit loop
+~~~~~~~~~~~~~~~~
+
+A skid entry is freed when adder 0 takes it. Counted from the decision at the feeder, the credit loop is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Step
+   * - d
+     - Decision at the feeder, SRAM read and mask read
+   * - d + 1
+     - Read register
+   * - d + 2
+     - Push into the skid buffer
+   * - d + 3
+     - Adder 0 takes the entry at the earliest
+   * - d + 4
+     - ``feed_credit`` pulse from the tile's register
+   * - d + 5
+     - The feeder's count holds the returned credit for the next decision
+
+The loop is 5 cycles, so 5 entries sustain one pair per cycle, and the smallest accepted depth of 6 leaves one entry
+of margin. Pushes are tied to valid slots and arrive one cycle before the pop, so the buffer does not run empty. An
+empty skid buffer at a valid slot, a check tag that differs from the slot's tag, and a push into a full buffer are
+design errors, caught by assertions in the tile.
+
+Ordered mode
+------------
+
+An ordered reduction gives ``((seed + e0) + e1) + ...`` over the elements of its beats, in the order in which the
+beats were transferred and in element order 0 to 15 within a beat. The seed enters as the ring value. Each beat
+takes one lap, in which tile k adds element 2k in adder 0 and element 2k+1 in adder 1. After the lap the slot
+continues with the next beat, or parks, or finishes.
+
+With 72 or more reductions in flight and beats offered round robin, each slot takes a beat as it passes the head,
+so the operand port runs at one beat per cycle. The beat buffer then holds 72 beats in the ring and up to 56 beats
+waiting.
+
+Tree mode
+---------
+
+Grouping
+~~~~~~~~
+
+A tree reduction gives ``seed + R``. The beat sum of beat b is ``S_b = P0 + P1 + ... + P7``, taken left to right
+from a null start, where ``Pk = e(2k) + e(2k+1)`` is the pair of tile k. The beat sums are the values of level 1.
+Value j of level i+1 is value 2j plus value 2j+1 of level i. An odd last value of a level is paired with null, so it
+moves up unchanged. R is the single value at the top (for one beat, R = S_0). If R is null, the result is the
+seed. The grouping depends on beat indices only, not on arrival times.
+
+Schedule
+~~~~~~~~
+
+The tree schedule follows the level-interleaved schedule of the scalable reduction paper, section 2.4, with the ring
+as the adder pipeline. The loop is the lap of 72 cycles plus 5: a value captured at the head in cycle h can be an
+operand of the slot at the head in cycle h + 5. A counter that counts the slots passing the head runs freely from
+reset and is not restarted. A beat slot is scheduled when the count is even. A combine slot for level i is scheduled
+when the count equals 2^i - 1 modulo 2^(i+1), for levels 1 to 12. The two cases cannot meet in one count. A beat
+slot injects a null ring value, and after its lap the head captures the beat sum into level 1. A combine slot adds
+two values of level i and the head captures the sum into level i+1. A tree reduction of n beats uses 2n slots: n
+beat slots, n less the number of set bits of n combines, and one finishing add for each set bit, the last of which
+adds the seed. One beat every two cycles therefore uses every slot and leaves no slack.
+
+Level buffers
+~~~~~~~~~~~~~
+
+Each level holds up to three entries for the reduction that is streaming, which the scalable reduction paper,
+section 2.5, proves enough for one stream under this schedule. The cycle model finds no more than three with many
+reductions back to back. Each level and leftover entry holds the value, a null
+bit, the five flags and the tag, so flags raised in beat and combine slots reach the result.
+
+Leftover store
+~~~~~~~~~~~~~~
+
+A value of level l covers 2^(l-1) beats of its reduction, starting at beat a. Once the reduction's beat count n is
+known, the value is a leftover if a is a multiple of 2^l and a + 2^(l-1) <= n < a + 2^l. A reduction of n beats
+therefore leaves one leftover for each set bit of n. A value captured after the reduction's last beat was accepted
+is classified when it is captured. A leftover that already waits in a level buffer when the last beat is accepted
+is at the tail of that level and moves to the store then. The two values at the head of a level buffer always
+belong to one reduction.
+
+Leftovers go to the leftover store, which all tree reductions share and whose entries are tagged by reduction and
+level. Back-to-back short reductions leave many leftovers at once, because each one finishes while the next one
+streams. Without a limit the store grows with every change of reduction length (56 entries in random sequences of
+the project's cycle model), so the start of a new tree reduction is held while the store could overflow.
+
+The store holds 56 entries. In the cycle model at the real loop delay, 50 entries are the fewest that never hold the
+runs of the tree figure, and 56 leave a margin. A count of committed entries guards the store:
+
+- The first beat of a tree reduction may take a beat slot only if the committed count plus its need fits in the
+  store. The need is the number of set bits of n if the reduction's last beat has been accepted, and 12 (the most
+  leftovers of a reduction of 4,096 beats) otherwise. The count then grows by the need.
+- When a reduction that reserved 12 has its last beat accepted, the count drops by 12 less the number of set bits
+  of n.
+- Each finishing add drops the count by one.
+
+The store's occupancy is at most the committed count, so the store cannot overflow. A held first beat has already
+been accepted into the beat buffer and waits there, and the beat slots that it leaves go to finishing adds and
+ordered work. The operand port holds only when the scheduler's list of tree reductions waiting to start, which has 8
+entries, is full.
+
+Finishing
+~~~~~~~~~
+
+A tree reduction finishes in the slots that the schedule leaves unused, by these rules:
+
+- The leftovers of one reduction are added lowest level first. The seed is added last.
+- Of several finishing reductions, the oldest goes first.
+- Tree reductions start in intake order.
+- A tree slot (beat, combine or finishing) takes a slot before an ordered continuation. The ordered reduction then
+  parks and becomes ready again.
+- Ordered reductions use the slots that tree work leaves free.
+
+A combine slot, and a finishing slot that adds a leftover, inject a null ring value and carry their two operands on
+the decision line to tile 0. The seed add injects the seed as the ring value, read from park SRAM A as for an
+unpark, and carries the accumulated value as the first operand with a null second operand.
+
+Length limit
+~~~~~~~~~~~~
+
+A tree reduction has at most 4,096 beats, which needs twelve levels above the beat sums. The 4,096th beat is always
+taken as the last beat. If it does not carry ``op_last``, the reduction is closed at the intake and finishes with
+the sum of its first 4,096 beats and its seed. Its later beats are dropped as misuse (``TREE_LONG``) up to and
+including the beat with ``op_last``, or until the tag's result has been transferred.
+
+Tags
+----
+
+Tags are issued by the source. A tag is busy from the transfer of its seed or of its first beat, whichever comes
+first, until its result has been transferred on the result port. The tag can be reused from the cycle after that
+transfer, in which both the seed port and the operand port accept it as a new reduction. This follows the reuse of
+row discriminators in the streaming reduction thesis, section 3.3.
+
+A reduction has one seed and one or more beats. The seed must be offered no later than the first beat, in the
+same cycle at the latest. A first beat transferred before its seed waits in the beat buffer until the seed arrives.
+This is not recorded as misuse, but it can fill the beat buffer and stop the intake, so sources must not rely on it.
+Beats of different tags interleave freely, and the beats of one tag are summed in transfer order. At most one tree
+reduction is open at the intake at a time, from its first beat's transfer to its last beat's transfer, while
+ordered reductions interleave freely with it.
+
+Results leave in the order in which they enter the result FIFO, which differs from request order. A result that
+was parked as done leaves after results that finished later.
+
+Misuse
+------
+
+Misuse is recorded in the error register, the offending item is dropped, and other tags are unaffected. A dropped
+item completes its transfer as a legal one would. Its beat buffer entry is returned. The error codes are listed in
+the interface document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 34
+
+   * - Misuse
+     - Code
+     - Outcome
+   * - Seed for a busy tag, including a seed in the same cycle as its tag's result transfer
+     - ``SEED_BUSY``
+     - Seed dropped
+   * - First beat for a tag whose reduction already has a first beat and whose result has not been transferred
+     - ``FIRST_BUSY``
+     - Beat dropped
+   * - Beat without ``op_first`` for a tag with no open reduction at the intake (an idle tag, or a tag with only
+       a seed)
+     - ``NO_FIRST``
+     - Beat dropped
+   * - Beat without ``op_first`` for a tag whose last beat has been transferred
+     - ``AFTER_LAST``
+     - Beat dropped
+   * - First beat of a tree reduction while another tree reduction is open at the intake
+     - ``TREE_OPEN``
+     - Beat dropped. Its later beats fall under ``NO_FIRST``.
+   * - Beat after the 4,096th of a tree reduction
+     - ``TREE_LONG``
+     - See the length limit
+
+``op_mode`` is read on the first beat only. Later beats take the mode of their reduction. A tree first beat for a
+busy tag records ``FIRST_BUSY``, not ``TREE_OPEN``. When a seed misuse and a beat misuse are detected in the same
+cycle, the beat's is recorded first.
+
+Resets
+------
+
+Each clock domain has its own reset, asserted asynchronously and released through a two-flop synchronizer
+(``vred_rst_sync``). Every unit of a domain leaves reset on the same edge. Except in the synchronizers, flops are
+reset synchronously, because the scan flop of the library has no reset. The hop registers' data and the
+pass-through flops have no reset.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+While ``rst_core_n`` is low:
+
+- ``op_ready``, ``seed_ready`` and ``res_valid`` are forced low at once. The raw reset gates these three outputs
+  after their flops, so no transfer completes on the edge that clears the logic behind them.
+- All reductions in flight, buffered beats, seeds and queued results are dropped, and all tags become idle.
+- ERR, ERR_TAG and the counters return to 0.
+- The pass-through keeps passing load returns.
+- The APB side keeps running. An access to a core register that sees the core in reset ends with
+  ``apb_pslverr``. ID and CTRL stay accessible.
+
+The minimum length is 2 clk_core cycles. A core reset shorter than 4 clk_core cycles may be missed by the APB side,
+in which case a core-register access that overlaps it is served after the release and returns the values after
+reset without an error. The testbench holds the reset for at least 4 cycles.
+
+After the release the core asks the APB side for a fresh copy of CTRL and keeps ``op_ready`` and ``seed_ready``
+low until it arrives. A beat or seed offered in the first cycle after the release waits and is then accepted
+normally. The bounds are in the interface document.
+
+APB reset alone
+~~~~~~~~~~~~~~~
+
+While ``rst_apb_n`` is low, CTRL returns to its reset value and ``apb_pready`` is forced low by the raw reset. An
+access in progress is abandoned. A write-one-to-clear of ERR whose request had already reached the core may still
+take effect. The core keeps running with its copy of CTRL, since an APB-only reset sends nothing to the core, and
+the core registers keep counting. Software that wants the core to follow the reset value of CTRL must write it
+again.
+
+The minimum length is 2 pclk cycles. An access may start in the first pclk cycle after the release.
+
+Both resets
+~~~~~~~~~~~
+
+When both resets are asserted together, the core takes the reset value of CTRL as its copy after the release.
+
+Latency and throughput
+----------------------
+
+Lone ordered reduction
+~~~~~~~~~~~~~~~~~~~~~~
+
+The latency of a lone ordered reduction of n beats, with its seed present before the first beat and every beat
+offered on time, counts from the cycle a in which the first beat is transferred:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Cycle
+     - Stage
+   * - a
+     - Beat transferred on the operand port
+   * - a + 1
+     - Intake register, misuse check, write of column 0
+   * - a + 2
+     - Beat link to the scheduler, new-reduction decision for the slot at the head in cycle t = a + 5
+   * - a + 3
+     - Decision register (t - 2), feeder 0 reads lanes 0 and 1, park SRAM read of the seed
+   * - a + 4
+     - Feeder 0 read register (t - 1), seed read register
+   * - a + 5
+     - Feeder 0 pushes into tile 0's skid buffer. The inject registers are loaded at the end of the cycle.
+   * - a + 6
+     - Adder 0 of tile 0 takes the slot
+   * - a + 5 + 72k
+     - The slot is back at the head after its k-th lap (k = 1 to n)
+   * - a + 72n + 6
+     - Finished result pushed to the result unit
+   * - a + 72n + 7
+     - ``res_valid`` rises
+
+The result therefore appears 72n + 7 cycles after the first beat's transfer, one cycle inside the specification's
+72n + 8. Beat k (counted from 0) is on time if it is transferred no later than cycle a + 72k, because its link
+then reaches the decision for its slot. The ring takes one beat of a lone reduction every 72 cycles.
+
+Throughput and latency figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench prints these figures as ``FIGURE name value`` lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Figure
+     - Measurement
+     - Target
+   * - ``ordered_beats_per_cycle``
+     - Beats transferred per cycle over a window after warm-up in which 72 or more ordered reductions stay in
+       flight, offered round robin, with the result port always ready
+     - at least 1.0
+   * - ``tree_beats_per_cycle``
+     - Beats transferred per cycle after warm-up in each tree run (one long reduction, and back-to-back
+       reductions of 1 to 9 beats). The smallest measurement is printed.
+     - at least 0.5
+   * - ``lone_cycles_per_beat``
+     - For lone ordered reductions of n1 and n2 beats with all beats offered back to back, the difference of
+       their result times (each from its first beat's transfer) divided by n2 - n1
+     - at most 72
+   * - ``lone_latency_excess_cycles``
+     - Over lone ordered reductions of 1, 2 and 3 beats, the largest ``res_valid`` cycle minus the first beat's
+       transfer cycle minus 72n
+     - at most 8
+
+The cycle model of the tree schedule, with 56 store entries, gives 0.5 beat per cycle without a hold for one long
+reduction and for reductions of 1 to 9 beats cycling, which are the runs of ``tree_beats_per_cycle``. Long runs of
+one short length are slowed by the store's hold and give correct results: 0.41 beat per cycle for 3-beat
+reductions, 0.48 for 5-beat reductions, and 0.39 for twenty 5-beat reductions followed by forty 3-beat ones.
+
+Port bounds
+-----------
+
+Operand port
+~~~~~~~~~~~~
+
+``op_ready`` is 1 when the beat buffer has a free entry, CTRL.ENABLE is set in the core's copy, the copy is valid,
+the core is out of reset, and the scheduler's list of tree reductions waiting to start is not full. It comes from a
+flop and does not depend on ``op_valid``. A beat that is dropped as misuse returns its entry one cycle later.
+
+Seed port
+~~~~~~~~~
+
+``seed_ready`` is 1 while ENABLE is set, the copy is valid, and no seed waits for the park write port. It does not
+depend on the operand port. A seed waits when a capture at the head takes the write port in the cycle in which the
+seed reaches the scheduler, two cycles after its transfer. ``seed_ready`` falls two cycles after the wait begins,
+and the seeds transferred meanwhile (three at most) join the queue of four. ``seed_ready`` rises two cycles after
+the queue is empty. Each cycle whose slot at the head parks nothing writes one waiting seed. Because a park always
+follows a beat that its slot took one lap earlier, a run of parks ends within one lap (72 cycles) once the ring
+takes no new beats.
+
+Result port
+~~~~~~~~~~~
+
+When the result FIFO has room, a finished result is pushed in the cycle after its slot is at the head, and
+``res_valid`` rises one cycle later if no earlier result waits. One result leaves per cycle while ``res_ready`` is
+1. A result that meets a full FIFO is parked as done, which costs one write of the park write port ahead of the
+seeds, and is drained on the first free slot after the FIFO has room again.
+
+Clocks and test
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk_core``
+     - 1.25 ns
+     - Everything except the APB-side registers. Setup uncertainty 30 ps, hold uncertainty 8 ps.
+   * - ``pclk``
+     - 5.0 ns
+     - APB-side registers of ``vred_apb``, asynchronous to clk_core
+   * - both, mode ``shift``
+     - 10 ns
+     - Scan shift with ``scan_en`` and ``scan_mode`` at 1
+
+All crossings between the two clocks are inside ``u_apb``. Six single-bit signals cross through two-flop
+synchronizers (``vred_sync``): the register request and the configuration request into clk_core, and the register
+acknowledge, the configuration acknowledge, the core's request for a fresh copy and the core's reset state into
+pclk. The register index, write data and configuration value cross as data held stable while the request that
+qualifies them passes a synchronizer, and so do the reply data and error on the way back. Each crossing path is
+limited to one clk_core period (1.25 ns) and has no hold check. The synchronizers themselves have no reset.
+
+The timing exceptions are these. The paths from ``rst_core_n`` and ``rst_apb_n`` into their synchronizers are
+limited to one period of their clock without a hold check. The reset gates of ``op_ready``, ``seed_ready`` and
+``res_valid`` are limited to 1.25 ns from ``rst_core_n``, and the gate of ``apb_pready`` to 5.0 ns from
+``rst_apb_n``, each including the port's output delay.
+
+The four stage registers of each adder, each skid entry and each stage of the delay line are clock-gated by their
+valid bit or write enable through ``vred_clock_gate``. The tag pipeline is not gated.
+
+The design is full scan. The scan enable is also the test enable of the clock gates, so ``scan_en`` must be 0 in
+functional use. ``scan_mode`` passes the raw reset ports around the synchronizers. There are 40 chains. Chain 4k+j
+(j = 0 to 3) is chain j of tile k, chains 32 to 38 are the top's clk_core chains and chain 39 is its pclk chain.
+Chains stay within one clock domain, so no lockup latch is needed.
+
+Floorplan
+---------
+
+The top is a rectangle of about 2:1. The tiles stand in two rows of four. The ring runs east along the south row
+(tiles 0 to 3, orientation R0) and west along the north row (tiles 4 to 7, orientation R180). Columns are numbered 0
+to 3 from the west, and tile k and tile 7 - k share column k. A tile's ring input is on its west edge, its ring
+output on its east edge, and its feed, inject, clock, reset and scan pins on its north edge, which faces the band in
+both rows after the rotation.
+
+The band between the rows holds the 16 operand SRAMs, four in each column. Each feeder sits between its tile's two
+SRAMs, which face it with their pins. The two park SRAMs stand back to back at the west end with the intake and
+the scheduler, beyond tile column 0. The seed, result and APB logic sit at the east end. The SRAMs block M1 to M4,
+so the intake bus runs on M6 over the tile rows (lanes 0 to 7 over the south row, lanes 8 to 15 over the north
+row) and drops into the band at each column.
+
+The load-return bus enters on the south edge and leaves on the north edge in a corridor centred on the spine
+between tile columns 1 and 2. Bit i of ``ld_in`` sits directly below bit i of ``ld_out``. Its 577 pins on M7 at a
+pitch of 64 nm take 36.9 um, so the corridor is about 50 um wide and covers the spine and the adjacent tile edges.
+The pass-through flops sit in the band at the spine. The intake bus on M6 and the load-return bus on M7 cross there.
+
+The operand pins are on the west edge, the data of elements 0 to 7 beside the south row, that of elements 8 to 15
+beside the north row, and the control pins beside the band together with ``clk_core``, ``rst_core_n``,
+``scan_en`` and ``scan_mode``. The seed and result pins are on the east edge beside the south row, the APB pins
+beside the north row, and ``pclk`` and ``rst_apb_n`` beside the band. Each tile's four chains meet their port pairs
+on the south or north edge beside that tile, clear of the load-return corridor.
+
+Sizes and margins
+~~~~~~~~~~~~~~~~~
+
+The figures below are planned. The tile outline is an estimate until the tile's first full synthesis, and the top's
+outline follows from it and from the top's cell area. The floorplan scripts find every position from the tile and
+SRAM masters and the core box, so a new tile size changes only the outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - Item
+     - Value
+     - Derivation
+   * - Tile outline
+     - 64.8 x 63.18 um (planned)
+     - Standard-cell area after the scan swap divided by 0.60, made square, plus a margin of 1.08 um on each
+       side, with the width on the 0.432 um grid and the height on the 0.27 um rows
+   * - Band height
+     - 37.8 um (planned)
+     - SRAM height 33.6 um plus at least 1.08 um of halo on each side (35.76 um), in whole rows. The SRAMs
+       stand 2.16 um above the south row and 2.04 um below the north row.
+   * - Channel between tile columns
+     - 4.32 um (planned)
+     - Room for the ring wires, on the 0.432 um grid common to the sites and the M4 and M5 tracks. The
+       specification's limit is 10 um. No rows are left in the channels.
+   * - Feeder gap
+     - 14.60 um, 12.44 um beside the spine (planned)
+     - Half of what remains of the tile width after four SRAM widths (33.44 um) and 2.16 um between the
+       column's two pairs. Columns 1 and 2 pack their SRAMs 4.32 um away from the spine.
+   * - Pass-through room in the band
+     - 12.96 um (planned)
+     - The channel at the spine plus 4.32 um from each of columns 1 and 2, for the 577 pass-through flops
+   * - East end
+     - 10.8 um (planned)
+     - Seed, result and APB logic beside their pins
+   * - West end
+     - 35.64 um (planned)
+     - The rest of the width. It must be at least two SRAM widths plus 10 um (26.72 um) for the park SRAMs and
+       the scheduler.
+   * - Top core height
+     - 164.16 um (planned)
+     - Two tile heights and the band
+   * - Top free area
+     - 9,833 um2 (planned)
+     - The core less the tiles, the SRAMs, their halos and the channels, as measured by the placer at the
+       planned outline. Each um of core width adds 164.16 um2, all of it in the west end.
+   * - Top core width
+     - 318.60 um (planned)
+     - W = 318.60 + (A / 0.54 - 9,833) / 164.16 um, where A is the top's standard-cell area with scan flops.
+       The planned outline holds A = 5,310 um2 at 54%. A = 6,170 um2 gives 328.3 um and exactly 2:1.
+   * - Top outline
+     - 322.92 x 168.48 um (planned)
+     - Core plus 2.16 um on each side. The core is 1.94:1.
+
+Utilization of the top is its standard-cell area over this free area. The utilization reported at sign-off counts
+the macros and is a different figure.
+
+Register slices
+~~~~~~~~~~~~~~~
+
+The adder stage registers, skid buffers and hop registers of the tile, and the pass-through flops of the top, are
+placed by the slice placement script in bit-ordered columns, with the logic placed around them. In the routed
+database 95% of them must lie within 1 um of their scripted sites.
+
+Power
+-----
+
+The tile's grid has M1 and M2 rails under the rows and M5 straps 0.12 um wide at a pitch of 5.4 um. The grid ends on
+M5, and the M5 straps are the tile's supply pins, so M6 and M7 over the tiles stay free for the top's signals. The
+top repeats the rails and M5 straps in its own area and adds a mesh on M8 (1.0 um wide) and M9 (1.6 um wide),
+both at a pitch of 10.8 um, with via stacks from M5 to M8 that leave M6 and M7 free. The mesh drops onto the tiles'
+M5 straps and onto M5 straps at a pitch of 1.92 um over each SRAM's M4 supply bars. The M9 straps are the block's
+supply pins.
+
+The static IR drop limit of 3% per rail is shared between the levels, whose drops add: 1% in the tile and 2% at the
+top. The top's analysis counts 4 mW for each SRAM (72 mW for the 18). The SRAM's power view is typical only, so
+these figures are estimates. The platform gives M8 and M9 no resistance, so the flow sets 8.4e-3 and 8.9e-3 ohm per
+square from the extraction rules before its drop analysis.
+
+Tile port budgets
+-----------------
+
+The tile is timed alone with budgets at its ports, derived from the top's paths between tile and top registers. A
+budget is the delay outside the tile, counted from the mean clock arrival at the registers. The tile keeps the
+period (1,250 ps) less the setup uncertainty (30 ps) and the budget. For a path from one tile to another, the
+sender's output budget and the receiver's input budget must together cover 1,220 ps and the wire between the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 50
+
+   * - Ports
+     - Budget
+     - Inside
+     - Outside the tile
+   * - ``ring_in_*``
+     - 600 ps in
+     - 620 ps
+     - The previous tile's ring output registers. Inside, the pins drive only the hop register.
+   * - ``ring_out_*``
+     - 700 ps out
+     - 520 ps
+     - The next tile's hop register, and for tile 7 also the scheduler's capture register. With the input
+       budget this leaves 80 ps for the wire, which covers the longest hop (tile 7 to tile 0, about 100 um
+       across the band).
+   * - ``inject_*``
+     - 350 ps in
+     - 870 ps
+     - The scheduler's inject registers at the west end. Inside are the operand select and the first adder
+       stage.
+   * - ``feed_*``
+     - 450 ps in
+     - 770 ps
+     - The feeder's registers in the band. Inside is the write of a skid entry.
+   * - ``feed_credit``
+     - 500 ps out
+     - 720 ps
+     - The feeder's credit count
+   * - ``rst_core_n``
+     - 600 ps in
+     - 620 ps
+     - The top's reset synchronizer, one for the eight tiles with a long buffered wire
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 600 ps
+     -
+     - The top's scan ports, static in functional use
+
+In mode ``shift`` every tile port has a budget of 3.0 ns against the 10 ns clock. The earliest arrival is taken as 0
+at every port, which is conservative.
+
+Size
+----
+
+The first synthesis counts come from runs at the slow corner. The tile was synthesized flat at ``SKID_DEPTH`` = 8,
+with a second run that keeps ``vred_fpadd`` as a module for the per-unit counts. The tile's depth sweep comes from
+separate runs with the tile's constraints. The top was synthesized flat with the tiles and SRAMs as boxes, before
+the scheduler's tree mode was written, with a second run that keeps the units for their counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 38
+
+   * - Unit
+     - Planned (cells)
+     - First synthesis (cells)
+   * - ``vred_fpadd``, each of two per tile
+     - 6,000
+     - 3,237 (527 registers)
+   * - Hop register, skid buffer, delay line, tag pipeline
+     - 4,500 at ``SKID_DEPTH`` = 8
+     - 3,075 at ``SKID_DEPTH`` = 8 (1,529 registers), about 200 for each further skid entry
+   * - ``vred_tile``
+     - 16,500 to 20,000
+     - 9,167 flat at ``SKID_DEPTH`` = 8. Sweep: 8,351, 8,875, 9,035 and 9,348 at depths 6, 8, 10 and 12.
+   * - Scheduler (``vred_sched`` with ``vred_sched_ready``)
+     - 14,000 to 18,000, and 5,000 to 6,000 for the level buffers and leftover store
+     - 27,933 (6,458 registers) in ordered mode only. With tree mode about 77,000 (17,000 flops), of which the
+       tree engine takes 45,000.
+   * - Feeders, eight
+     - 5,000 with the intake
+     - 17,857 (2,268 each, 670 registers each, of which 256 are mask flops)
+   * - Intake and write pipeline
+     -
+     - 7,995 (3,111 registers)
+   * - Result
+     - 3,000 with the four below
+     - 2,529
+   * - Seed
+     -
+     - 1,019
+   * - APB registers and crossings
+     -
+     - 846
+   * - Pass-through
+     -
+     - 1,154 (577 registers)
+   * - ``vred`` own cells
+     - 27,000 to 32,000
+     - 56,448 flat (16,728 registers, 8,408 um2, 9,627 um2 with scan flops)
+   * - Whole block
+     - 170,000 to 190,000
+     - not yet run with tree mode
+
+``SKID_DEPTH`` is 12. The rule sets it within 6 to 12 to come nearest 20,000 cells per tile, and no depth in that
+range comes near, so the largest is taken. Throughput does not depend on it. The tile is about half the planned
+size, because each adder takes about 3,200 cells rather than 6,000 and each skid entry about 200 cells with its own
+clock gate in place of hold multiplexers. The top's own logic is about twice the plan, mostly in the scheduler's
+tables and the feeders' decision line and mask flops. The planned sizes are corrected to the counts, not padded or
+cut.
