@@ -157,9 +157,20 @@ module vred_tile #(
   logic [1:0]  head_mask;
   logic [6:0]  head_check;
 
-  assign {head_check, head_mask, head_lane1, head_lane0} = skid_entry[read_pointer];
+  logic [EntryWidth-1:0] skid_head;
 
-`ifndef SYNTHESIS
+  // a one-hot select, so pointer codes past the last entry read zero, not x
+  always_comb begin
+    skid_head = '0;
+    for (int entry = 0; entry < SKID_DEPTH; entry++) begin
+      if (read_pointer == PointerWidth'(entry)) begin
+        skid_head = skid_entry[entry];
+      end
+    end
+  end
+
+  assign {head_check, head_mask, head_lane1, head_lane0} = skid_head;
+
   always_ff @(posedge clk_core) begin
     if (rst_core_n && slot_valid) begin
       assert (!skid_empty)
@@ -172,7 +183,6 @@ module vred_tile #(
         else $error("vred_tile: push into a full skid buffer");
     end
   end
-`endif
 
   // adder 0, lane 2k on the b side in both modes so that only the a side
   // waits for the mode select
