@@ -1,0 +1,81 @@
+{
+  "top": "vred_tile",
+  "files": [
+    "rtl/vred_clock_gate.sv",
+    "rtl/vred_fpadd.sv",
+    "rtl/vred_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "vred_tb",
+    "instance": "dut.u_tile0",
+    "files": [
+      "rtl/vred_sync.sv",
+      "rtl/vred_rst_sync.sv",
+      "rtl/vred_sram_128x64.sv",
+      "rtl/vred_intake_pick.sv",
+      "rtl/vred_intake.sv",
+      "rtl/vred_seed.sv",
+      "rtl/vred_sched_ready.sv",
+      "rtl/vred_sched_tree.sv",
+      "rtl/vred_sched.sv",
+      "rtl/vred_feed.sv",
+      "rtl/vred_result.sv",
+      "rtl/vred_apb.sv",
+      "rtl/vred_ldpass.sv",
+      "rtl/vred.sv",
+      "tb/fakeregfile_128x64.sv",
+      "tb/vred_tb_monitor.sv",
+      "tb/vred_tb_passthrough.sv",
+      "tb/vred_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=special",
+      "+test=workload",
+      "+test=tree_long",
+      "+test=tree_short",
+      "+test=lone",
+      "+test=backpressure",
+      "+test=seed",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=apb",
+      "+test=misuse +monitors=0"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/reduce.c",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/tile/config.mk",
+    "sdc": [
+      "constraints/vred_tile.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "ordered_beats_per_cycle",
+    "claimed": 1.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

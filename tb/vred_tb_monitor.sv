@@ -1,0 +1,236 @@
+`timescale 1ns/1ps
+
+module vred_tb_monitor (
+  input  logic        clk_core,
+  input  logic        pclk,
+  input  logic        rst_core_n,
+  input  logic        rst_apb_n,
+  input  logic        enable,
+  input  logic        op_valid,
+  input  logic        op_ready,
+  input  logic [6:0]  op_tag,
+  input  logic        op_mode,
+  input  logic        op_first,
+  input  logic        op_last,
+  input  logic        seed_valid,
+  input  logic        seed_ready,
+  input  logic [6:0]  seed_tag,
+  input  logic        res_valid,
+  input  logic        res_ready,
+  input  logic [63:0] res_data,
+  input  logic [4:0]  res_flags,
+  input  logic [6:0]  res_tag,
+  input  logic        apb_psel,
+  input  logic        apb_penable,
+  input  logic        apb_pwrite,
+  input  logic [31:0] apb_prdata,
+  input  logic        apb_pready,
+  input  logic        apb_pslverr,
+  output int          errors
+);
+
+  localparam int TREE_LIMIT = 4096;
+
+  initial errors = 0;
+
+  task automatic report(input string text);
+    errors++;
+    $display("%0t MONITOR %s", $time, text);
+    $display("BENCH FAIL");
+    $error("monitor: %s", text);
+  endtask
+
+  // outputs known once each domain is out of reset
+  int core_up = 0;
+  int apb_up = 0;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      core_up <= 0;
+    end else if (core_up < 4) begin
+      core_up <= core_up + 1;
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (!rst_apb_n) begin
+      apb_up <= 0;
+    end else if (apb_up < 4) begin
+      apb_up <= apb_up + 1;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (enable && core_up >= 2) begin
+      if ($isunknown({op_ready, seed_ready, res_valid})) begin
+        report($sformatf("X on a handshake output: op_ready %b seed_ready %b res_valid %b", op_ready, seed_ready, res_valid));
+      end
+      if (res_valid === 1'b1 && $isunknown({res_tag, res_flags, res_data})) begin
+        report($sformatf("X on the result port: tag %h flags %h data %h", res_tag, res_flags, res_data));
+      end
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (enable && apb_up >= 2) begin
+      if ($isunknown(apb_pready)) begin
+        report("X on apb_pready");
+      end
+      if (apb_psel && apb_penable && apb_pready === 1'b1) begin
+        if ($isunknown(apb_pslverr)) begin
+          report("X on apb_pslverr");
+        end
+        if (!apb_pwrite && $isunknown(apb_prdata)) begin
+          report($sformatf("X on apb_prdata: %h", apb_prdata));
+        end
+      end
+    end
+  end
+
+  // nothing ready while a reset is asserted
+  task automatic check_core_reset();
+    if (enable && !rst_core_n && (op_ready !== 1'b0 || seed_ready !== 1'b0 || res_valid !== 1'b0)) begin
+      report($sformatf("handshake output not low in core reset: op_ready %b seed_ready %b res_valid %b",
+                       op_ready, seed_ready, res_valid));
+    end
+  endtask
+
+  task automatic check_apb_reset();
+    if (enable && !rst_apb_n && apb_pready !== 1'b0) begin
+      report($sformatf("apb_pready %b in APB reset", apb_pready));
+    end
+  endtask
+
+  always @(posedge clk_core or negedge clk_core) begin
+    check_core_reset();
+  end
+
+  always @(negedge rst_core_n) begin
+    #0.01;
+    check_core_reset();
+  end
+
+  always @(posedge pclk or negedge pclk) begin
+    check_apb_reset();
+  end
+
+  always @(negedge rst_apb_n) begin
+    #0.01;
+    check_apb_reset();
+  end
+
+  // result held while stalled
+  logic        held_valid = 0;
+  logic [63:0] held_data;
+  logic [4:0]  held_flags;
+  logic [6:0]  held_tag;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      held_valid = 0;
+    end else begin
+      if (enable && held_valid) begin
+        if (res_valid !== 1'b1) begin
+          report($sformatf("res_valid fell without a transfer (tag %0d)", held_tag));
+        end else if (res_data !== held_data || res_flags !== held_flags || res_tag !== held_tag) begin
+          report($sformatf("result changed while stalled: tag %0d data %h flags %h, was tag %0d data %h flags %h",
+                           res_tag, res_data, res_flags, held_tag, held_data, held_flags));
+        end
+      end
+      held_valid = (res_valid === 1'b1) && (res_ready !== 1'b1);
+      held_data = res_data;
+      held_flags = res_flags;
+      held_tag = res_tag;
+    end
+  end
+
+  // source rules and tag states
+  typedef enum logic [1:0] {IDLE, SEEDED, OPEN, CLOSED} tag_state_t;
+
+  tag_state_t state [128];
+  bit         has_seed [128];
+  int         tree_beats [128];
+  bit         overlong [128];
+  int         open_tree;
+
+  initial begin
+    for (int t = 0; t < 128; t++) begin
+      state[t] = IDLE;
+      has_seed[t] = 0;
+      tree_beats[t] = 0;
+      overlong[t] = 0;
+    end
+    open_tree = -1;
+  end
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      for (int t = 0; t < 128; t++) begin
+        state[t] = IDLE;
+        has_seed[t] = 0;
+        overlong[t] = 0;
+      end
+      open_tree = -1;
+    end else begin
+      if (res_valid === 1'b1 && res_ready === 1'b1) begin
+        if (enable && state[res_tag] != CLOSED) begin
+          report($sformatf("result for tag %0d, whose state is %s", res_tag, state[res_tag].name()));
+        end
+        state[res_tag] = IDLE;
+        has_seed[res_tag] = 0;
+        overlong[res_tag] = 0;
+      end
+
+      if (seed_valid === 1'b1 && seed_ready === 1'b1) begin
+        if (enable && has_seed[seed_tag]) begin
+          report($sformatf("seed offered for busy tag %0d", seed_tag));
+        end
+        has_seed[seed_tag] = 1;
+        if (state[seed_tag] == IDLE) begin
+          state[seed_tag] = SEEDED;
+        end
+      end
+
+      if (op_valid === 1'b1 && op_ready === 1'b1) begin
+        if (op_first) begin
+          if (enable && (state[op_tag] == OPEN || state[op_tag] == CLOSED)) begin
+            report($sformatf("first beat for busy tag %0d", op_tag));
+          end
+          if (enable && op_mode && open_tree >= 0) begin
+            report($sformatf("tree first beat for tag %0d while tag %0d has a tree open", op_tag, open_tree));
+          end
+          state[op_tag] = op_last ? CLOSED : OPEN;
+          tree_beats[op_tag] = op_mode ? 1 : 0;
+          if (op_mode && !op_last) begin
+            open_tree = op_tag;
+          end
+        end else if (overlong[op_tag]) begin
+          if (op_last) begin
+            overlong[op_tag] = 0;
+            if (open_tree == op_tag) begin
+              open_tree = -1;
+            end
+          end
+        end else begin
+          if (enable && state[op_tag] != OPEN) begin
+            report($sformatf("beat without a first beat for tag %0d, whose state is %s", op_tag, state[op_tag].name()));
+          end
+          if (tree_beats[op_tag] > 0) begin
+            tree_beats[op_tag]++;
+          end
+          if (op_last) begin
+            state[op_tag] = CLOSED;
+            if (open_tree == op_tag) begin
+              open_tree = -1;
+            end
+          end else if (tree_beats[op_tag] == TREE_LIMIT) begin
+            // the intake closes an overlong tree here and drops the rest
+            state[op_tag] = CLOSED;
+            overlong[op_tag] = 1;
+          end
+        end
+      end
+    end
+  end
+
+endmodule
