@@ -1,0 +1,188 @@
+export FLOW_HOME ?= /opt/orfs/flow
+
+include tools/tools.mk
+
+.PHONY: all
+all: place-tile
+
+TILE_RTL ?= rtl/vred_tile.sv rtl/vred_fpadd.sv rtl/vred_clock_gate.sv
+TILE_SDC := constraints/vred_tile.func.sdc
+TILE_FLOW := flow/tile
+TILE := build/vred_tile
+TILE_RESULTS := $(abspath $(TILE))/orfs/results/asap7/vred_tile/base
+
+# the flow's own make, told never to remake 1_2_yosys.v and .sdc, which come from synth-tile
+TILE_FLOW_MAKE = MAKEFLAGS= make -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(TILE_FLOW)/config.mk) WORK_HOME=$(abspath $(TILE))/orfs \
+  TILE_SDC=$(abspath $(TILE_SDC)) $(FLOW_TOOLS) \
+  -o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc
+
+# a stage is redone when the content of its inputs changes, because its hash
+# file is rewritten only when the hashes differ
+define hash
+@mkdir -p $(@D)
+@sha256sum $(1) > $@.new
+@echo '$(2)' >> $@.new
+@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# synthesis is flat, since kept adder borders cost the operand select 65 ps
+TILE_SYNTH_KEEP :=
+
+.PHONY: synth-tile
+synth-tile: $(TILE)/synth/synth.v
+
+$(TILE)/synth.hash: FORCE
+	$(call hash,$(TILE_RTL) $(TILE_SDC) tools/synth.tcl tools/tools.mk,$(TILE_RTL) $(TILE_SYNTH_KEEP))
+
+$(TILE)/synth/synth.v: $(TILE)/synth.hash
+	rm -rf $(TILE)/synth && mkdir -p $(TILE)/synth
+	$(call synthesize,vred_tile,$(TILE_RTL),$(TILE_SDC),$(TILE)/synth,$(TILE_SYNTH_KEEP))
+
+# floorplan, scan swap, taps, slices and grid
+.PHONY: floorplan-tile
+floorplan-tile: $(TILE)/floorplan.done
+
+TILE_FLOORPLAN_INPUTS := $(TILE_SDC) $(addprefix $(TILE_FLOW)/,config.mk outline.mk dont_use.tcl pins.tcl scan_swap.tcl slices.tcl pdn.tcl)
+
+$(TILE)/floorplan.hash: FORCE | $(TILE)/synth/synth.v
+	$(call hash,$(TILE)/synth/synth.v $(TILE_FLOORPLAN_INPUTS),$(FLOW_TOOLS))
+
+$(TILE)/floorplan.done: $(TILE)/floorplan.hash
+	rm -rf $(TILE)/orfs $(TILE)/place.done
+	mkdir -p $(TILE_RESULTS)
+	cp $(TILE)/synth/synth.v $(TILE_RESULTS)/1_2_yosys.v
+	cp $(TILE_SDC) $(TILE_RESULTS)/1_2_yosys.sdc
+	$(TILE_FLOW_MAKE) $(TILE_RESULTS)/2_floorplan.odb > $(TILE)/floorplan.log 2>&1 || (tail -30 $(TILE)/floorplan.log; exit 1)
+	cp $< $@
+
+# global placement, scan stitching, repair and detailed placement
+.PHONY: place-tile
+place-tile: $(TILE)/place.done
+
+TILE_PLACE_INPUTS := $(TILE)/floorplan.done $(addprefix $(TILE_FLOW)/,config.mk scan_stitch.tcl checks.tcl)
+
+$(TILE)/place.hash: FORCE | $(TILE)/floorplan.done
+	$(call hash,$(TILE_PLACE_INPUTS),$(FLOW_TOOLS))
+
+$(TILE)/place.done: $(TILE)/place.hash
+	rm -f $(TILE_RESULTS)/3_* $(TILE)/place.def $(TILE)/place.v
+	$(TILE_FLOW_MAKE) $(TILE_RESULTS)/3_place.odb > $(TILE)/place.log 2>&1 || (tail -30 $(TILE)/place.log; exit 1)
+	$(call export_layout,$(TILE_RESULTS)/3_place.odb,$(abspath $(TILE))/place.def,$(abspath $(TILE))/place.v)
+	cp $< $@
+
+# clock tree, routing, fill and GDS
+.PHONY: final-tile
+final-tile: $(TILE)/final.done
+
+TILE_FINAL_INPUTS := $(TILE)/place.done $(addprefix $(TILE_FLOW)/,config.mk post_cts.tcl)
+
+$(TILE)/final.hash: FORCE | $(TILE)/place.done
+	$(call hash,$(TILE_FINAL_INPUTS),$(FLOW_TOOLS))
+
+$(TILE)/final.done: $(TILE)/final.hash
+	rm -f $(TILE_RESULTS)/[456]_* $(TILE)/final.def $(TILE)/final.v
+	$(TILE_FLOW_MAKE) finish > $(TILE)/final.log 2>&1 || (tail -30 $(TILE)/final.log; exit 1)
+	$(call export_layout,$(TILE_RESULTS)/6_final.odb,$(abspath $(TILE))/final.def,$(abspath $(TILE))/final.v)
+	cp $< $@
+
+# abstract and timing views for the top, one corner a session
+.PHONY: views-tile
+views-tile: $(TILE)/views/vred_tile_slow.lib $(TILE)/views/vred_tile_typ.lib $(TILE)/views/vred_tile_fast.lib
+
+$(TILE)/views/vred_tile_slow.lib: $(TILE)/final.done
+	mkdir -p $(@D)
+	$(call write_views,$(TILE_RESULTS)/6_final.odb,$(TILE_RESULTS)/6_final.spef,$(TILE_SDC),$(SLOW_LIBS),$@,$(@D)/vred_tile.lef)
+
+$(TILE)/views/vred_tile_typ.lib: $(TILE)/final.done
+	mkdir -p $(@D)
+	$(call write_views,$(TILE_RESULTS)/6_final.odb,$(TILE_RESULTS)/6_final.spef,$(TILE_SDC),$(TYPICAL_LIBS),$@)
+
+$(TILE)/views/vred_tile_fast.lib: $(TILE)/final.done
+	mkdir -p $(@D)
+	$(call write_views,$(TILE_RESULTS)/6_final.odb,$(TILE_RESULTS)/6_final.spef,$(TILE_SDC),$(FAST_LIBS),$@)
+
+.PHONY: check-final-tile
+check-final-tile: $(TILE)/final.done
+	python3 flow/check_floorplan.py --routed --def $(TILE)/final.def --config $(TILE_FLOW)/config.mk \
+	  --sites $(TILE_RESULTS)/slice_sites.tsv --lef-folder $(FLOW_HOME)/platforms/asap7/lef
+
+# equivalence of the synthesized and of the placed, stitched netlist with the rtl
+.PHONY: equivalence-tile
+equivalence-tile: $(TILE)/equivalence/synth.pass $(TILE)/equivalence/place.pass
+
+$(TILE)/equivalence/synth.hash: FORCE | $(TILE)/synth/synth.v
+	$(call hash,$(TILE_RTL) $(TILE)/synth/synth.v tools/tools.mk)
+
+$(TILE)/equivalence/synth.pass: $(TILE)/equivalence/synth.hash
+	$(call equivalence,$(TILE)/equivalence/synth,vred_tile,$(TILE_RTL),$(TILE)/synth/synth.v,,,$(TILE)/synth/stages)
+	cp $< $@
+
+$(TILE)/equivalence/place.hash: FORCE | $(TILE)/place.done
+	$(call hash,$(TILE_RTL) $(TILE)/place.v tools/tools.mk)
+
+$(TILE)/equivalence/place.pass: $(TILE)/equivalence/place.hash
+	$(call equivalence,$(TILE)/equivalence/place,vred_tile,$(TILE_RTL),$(TILE)/place.v,scan_out,scan_en: 0,$(TILE)/synth/stages)
+	cp $< $@
+
+# the routed netlist, with its tree and hold buffers
+.PHONY: equivalence-final-tile
+equivalence-final-tile: $(TILE)/equivalence/final.pass
+
+$(TILE)/equivalence/final.hash: FORCE | $(TILE)/final.done
+	$(call hash,$(TILE_RTL) $(TILE)/final.v tools/tools.mk)
+
+$(TILE)/equivalence/final.pass: $(TILE)/equivalence/final.hash
+	$(call equivalence,$(TILE)/equivalence/final,vred_tile,$(TILE_RTL),$(TILE)/final.v,scan_out,scan_en: 0,$(TILE)/synth/stages)
+	cp $< $@
+
+# checks of the placed tile
+.PHONY: check-floorplan-tile
+check-floorplan-tile: $(TILE)/place.done
+	python3 flow/check_floorplan.py --def $(TILE)/place.def --config $(TILE_FLOW)/config.mk \
+	  --sites $(TILE_RESULTS)/slice_sites.tsv --lef-folder $(FLOW_HOME)/platforms/asap7/lef
+
+.PHONY: early-tile
+early-tile: $(TILE)/place.done
+	signoff run signoff/vred_tile.toml --early $(TILE)/place.def
+
+# pictures of the placed and the routed tile
+.PHONY: picture-tile
+picture-tile: $(TILE)/place.png $(TILE)/final.png
+
+$(TILE)/place.png: $(TILE)/place.done
+	cd $(TILE) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=place.def PICTURE_PNG=place.png \
+	  openroad -exit $(abspath $(TILE_FLOW))/picture.tcl > picture.log 2>&1
+
+$(TILE)/final.png: $(TILE)/final.done
+	cd $(TILE) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=final.def PICTURE_PNG=final.png \
+	  openroad -exit $(abspath $(TILE_FLOW))/picture.tcl > picture_final.log 2>&1
+
+# continuous integration
+.PHONY: check-tools
+check-tools:
+	@for tool in $(TOOL_EXES) signoff openroad; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@test -d $(FLOW_HOME)/platforms/asap7 || { echo "missing flow scripts in FLOW_HOME"; exit 1; }
+
+.PHONY: ci
+ci: check-tools
+	signoff run signoff/vred_tile.toml --only lock,design,bench
+	signoff run signoff/vred.toml --only lock,design,bench
+	$(MAKE) place-tile
+	$(MAKE) equivalence-tile
+	$(MAKE) check-floorplan-tile
+	$(MAKE) early-tile
+	$(MAKE) views-tile
+	$(MAKE) early-top
+
+.PHONY: clean-tile
+clean-tile:
+	rm -rf $(TILE)
+
+# top level
+-include flow/top/top.mk

@@ -1,0 +1,72 @@
+include = "signoff/vred_tile.limits.toml"
+design = "designs/vred_tile.json"
+
+[files]
+synth = "build/vred_tile/synth/synth.v"
+def = "build/vred_tile/place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vred_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vred_tile.shift.sdc"]
+
+# ring from the previous tile's ring_out registers
+[[timing.port]]
+name = ["ring_in_*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+
+# ring to the next tile's hop register and the scheduler's capture register
+[[timing.port]]
+name = ["ring_out_*"]
+modes = ["func"]
+output_ns = [0.0, 0.7]
+
+# inject registers of the scheduler, tile 0 only
+[[timing.port]]
+name = ["inject_*"]
+modes = ["func"]
+input_ns = [0.0, 0.35]
+
+# feeder registers in the band
+[[timing.port]]
+name = ["feed_valid", "feed_lane0*", "feed_lane1*", "feed_mask*", "feed_check*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["feed_credit"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+# reset from the top's synchronizer, and the scan ports
+[[timing.port]]
+name = ["rst_core_n", "scan_en", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# drivers and loads of every port in every mode
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_en", "scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
