@@ -211,6 +211,31 @@ static void make_special(struct case_file *file)
                 record->beats[b].element[lane] = theme_value(&state, theme, &record->beats[b], lane);
         }
     }
+
+    /* an exact cancellation in every lane, so that every adder of the ring forms a zero of its own sign */
+    for (int lane = 0; lane < LANES; lane++) {
+        for (int sign = 0; sign < 2; sign++) {
+            uint64_t value = random_value(&state, 1013, 20) & 0x7FFFFFFFFFFFFFFFull;
+            uint64_t seed = sign ? value | 0x8000000000000000ull : value;
+            struct record *record = new_record(file, MODE_ORDERED, 1, 0, seed);
+            record->beats[0].mask = (uint16_t)(1u << lane);
+            for (int other = 0; other < LANES; other++)
+                record->beats[0].element[other] = random_value(&state, 1013, 20);
+            record->beats[0].element[lane] = seed ^ 0x8000000000000000ull;
+        }
+    }
+
+    /* near-path subtractions that leave the leading one at every bit of the significand, lanes in turn */
+    for (int shift = 0; shift < 53; shift++) {
+        int lane = shift % LANES;
+        uint64_t value = (random_value(&state, 1013, 20) & 0x7FF0000000000000ull) | (prng_next(&state) & 0x0007FFFFFFFFFFFFull);
+        uint64_t other = value + (1ull << shift);
+        struct record *record = new_record(file, MODE_ORDERED, 1, 0, value);
+        record->beats[0].mask = (uint16_t)(1u << lane);
+        for (int rest = 0; rest < LANES; rest++)
+            record->beats[0].element[rest] = random_value(&state, 1013, 20);
+        record->beats[0].element[lane] = other | 0x8000000000000000ull;
+    }
 }
 
 static void make_workload(struct case_file *file)
