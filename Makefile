@@ -169,16 +169,22 @@ check-tools:
 	done
 	@test -d $(FLOW_HOME)/platforms/asap7 || { echo "missing flow scripts in FLOW_HOME"; exit 1; }
 
+# mutants repeat the bench many times and need no fixed thread count
+MUTANT_JOBS ?= 12
+
 .PHONY: ci
 ci: check-tools
-	signoff run signoff/vred_tile.toml --only lock,design,bench
-	signoff run signoff/vred.toml --only lock,design,bench
+	signoff run signoff/vred_tile.toml --only lock,design,bench --out build/signoff/vred_tile.bench
+	signoff run signoff/vred.toml --only lock,design,bench --out build/signoff/vred.bench
+	signoff run signoff/vred_tile.toml --only mutants -j $(MUTANT_JOBS) --out build/signoff/vred_tile.mutants
+	signoff run signoff/vred.toml --only mutants -j $(MUTANT_JOBS) --out build/signoff/vred.mutants
+	tests/skid_depth/run.sh 6
 	$(MAKE) place-tile
 	$(MAKE) equivalence-tile
 	$(MAKE) check-floorplan-tile
 	$(MAKE) early-tile
 	$(MAKE) views-tile
-	$(MAKE) early-top
+	$(MAKE) early-top-synth
 
 .PHONY: clean-tile
 clean-tile:
@@ -186,3 +192,8 @@ clean-tile:
 
 # top level
 -include flow/top/top.mk
+
+# the top's constraints on its synthesized netlist, for CI, which does not place the top
+.PHONY: early-top-synth
+early-top-synth: $(TOP)/synth/synth.v
+	signoff run signoff/vred.toml --early $(TOP)/synth/synth.v --out build/signoff/vred.early_synth

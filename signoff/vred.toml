@@ -21,7 +21,7 @@ model = ["tb/fakeregfile_128x64.sv"]
 [[macro]]
 name = "vred_tile"
 lef = "build/vred_tile/views/vred_tile.lef"
-gds = "build/vred_tile/final.gds"
+gds = "build/vred_tile/orfs/results/asap7/vred_tile/base/6_final.gds"
 lib = { slow = "build/vred_tile/views/vred_tile_slow.lib", typical = "build/vred_tile/views/vred_tile_typ.lib", fast = "build/vred_tile/views/vred_tile_fast.lib" }
 
 # test ports: clk_core chains in func mode, chain 39 on pclk
