@@ -48,7 +48,7 @@ module vred (
 );
 
   // credits of each feeder, equal to the default SKID_DEPTH of vred_tile
-  localparam int SKID_DEPTH = 8;
+  localparam int SKID_DEPTH = 12;
   localparam int RESULT_DEPTH = 9;
 
   // resets
@@ -225,6 +225,7 @@ module vred (
   ) u_sched (
     .clk_core       (clk_core),
     .rst_core_n     (rst_core_sync_n),
+    .scan_en        (scan_en),
     .beat_valid     (beat_valid),
     .beat_entry     (beat_entry),
     .beat_tag       (beat_tag),

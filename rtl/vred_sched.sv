@@ -3,6 +3,7 @@ module vred_sched #(
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        scan_en,
 
   input  logic        beat_valid,
   input  logic [6:0]  beat_entry,
@@ -52,7 +53,9 @@ module vred_sched #(
   output logic [63:0] result_data,
   output logic [4:0]  result_flags,
   input  logic        release_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [6:0]  release_tag,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   output logic        park_a_rd_en,
   output logic [6:0]  park_a_rd_addr,
@@ -106,11 +109,11 @@ module vred_sched #(
   logic [127:0] tree_mode;
   logic [127:0] done;
   logic [127:0] queue_nonempty;
-  logic [127:0] queue_head_last;
+  logic         queue_head_last [128];
   logic [6:0]   queue_head [128];
   logic [6:0]   queue_tail [128];
   logic [6:0]   entry_next [128];
-  logic [127:0] entry_next_last;
+  logic         entry_next_last [128];
 
   // links of the previous cycle and pending head moves
   logic         link_held_valid;
@@ -262,11 +265,6 @@ module vred_sched #(
   logic [63:0]  loaded_value;
   logic [4:0]   loaded_flags;
 
-  // the result unit reports the tag for its own bookkeeping only
-  logic         release_tag_unused;
-
-  assign release_tag_unused = ^release_tag;
-
   // slot counter
   assign slot_next = (slot_index == 7'(SLOTS - 1)) ? 7'd0 : slot_index + 7'd1;
   assign slot_after_next = (slot_index >= 7'(SLOTS - 2)) ? slot_index - 7'(SLOTS - 2) : slot_index + 7'd2;
@@ -279,13 +277,35 @@ module vred_sched #(
     end
   end
 
-  // slot table
-  always_ff @(posedge clk_core) begin
-    table_tag[slot_index] <= new_tag;
-    table_mode[slot_index] <= new_mode;
-    table_last[slot_index] <= new_last;
-    table_kind[slot_index] <= new_kind;
-    table_level[slot_index] <= new_level;
+  // slot table, each slot on its own gated clock
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+    logic       clk_slot;
+    logic [6:0] tag;
+    logic       mode;
+    logic       last;
+    logic [1:0] kind;
+    logic [3:0] level;
+
+    vred_clock_gate u_cg_slot (
+      .clk         (clk_core),
+      .enable      (slot_index == 7'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (clk_slot)
+    );
+
+    always_ff @(posedge clk_slot) begin
+      tag <= new_tag;
+      mode <= new_mode;
+      last <= new_last;
+      kind <= new_kind;
+      level <= new_level;
+    end
+
+    assign table_tag[i] = tag;
+    assign table_mode[i] = mode;
+    assign table_last[i] = last;
+    assign table_kind[i] = kind;
+    assign table_level[i] = level;
   end
 
   always_ff @(posedge clk_core) begin
@@ -361,6 +381,7 @@ module vred_sched #(
   vred_sched_tree u_tree (
     .clk_core         (clk_core),
     .rst_core_n       (rst_core_n),
+    .scan_en          (scan_en),
     .beat_valid       (beat_valid),
     .beat_tag         (beat_tag),
     .beat_first       (beat_first),
@@ -426,6 +447,7 @@ module vred_sched #(
   vred_sched_ready u_ready (
     .clk_core   (clk_core),
     .rst_core_n (rst_core_n),
+    .scan_en    (scan_en),
     .push       (ready_push),
     .push_tag   (ready_push_tag),
     .pop        (ready_pop),
@@ -471,16 +493,46 @@ module vred_sched #(
   assign read_tag = tree_claim_seed ? tree_claim_tag : (drain ? drain_tag : take_tag);
   assign read_b = drain || take_started;
 
+  // each possible read tag is compared in parallel, and the decision picks the result
+  function automatic logic [1:0] newest_capture(input logic [6:0] tag,
+                                                input logic write1, input logic [6:0] tag1,
+                                                input logic write2, input logic [6:0] tag2,
+                                                input logic write3, input logic [6:0] tag3);
+    newest_capture = 2'd0;
+    if (write3 && tag3 == tag) begin
+      newest_capture = 2'd3;
+    end
+    if (write2 && tag2 == tag) begin
+      newest_capture = 2'd2;
+    end
+    if (write1 && tag1 == tag) begin
+      newest_capture = 2'd1;
+    end
+  endfunction
+
+  logic [1:0] bypass_tree;
+  logic [1:0] bypass_drain;
+  logic [1:0] bypass_list;
+  logic [1:0] bypass_link;
+
+  assign bypass_tree = newest_capture(tree_claim_tag, s1_capture_write, s1_capture_tag, s2_capture_write,
+                                      s2_capture_tag, s3_capture_write, s3_capture_tag);
+  assign bypass_drain = newest_capture(drain_tag, s1_capture_write, s1_capture_tag, s2_capture_write,
+                                       s2_capture_tag, s3_capture_write, s3_capture_tag);
+  assign bypass_list = newest_capture(ready_tag, s1_capture_write, s1_capture_tag, s2_capture_write,
+                                      s2_capture_tag, s3_capture_write, s3_capture_tag);
+  assign bypass_link = newest_capture(beat_tag, s1_capture_write, s1_capture_tag, s2_capture_write,
+                                      s2_capture_tag, s3_capture_write, s3_capture_tag);
+
   always_comb begin
-    bypass = 2'd0;
-    if (s3_capture_write && s3_capture_tag == read_tag) begin
-      bypass = 2'd3;
-    end
-    if (s2_capture_write && s2_capture_tag == read_tag) begin
-      bypass = 2'd2;
-    end
-    if (s1_capture_write && s1_capture_tag == read_tag) begin
-      bypass = 2'd1;
+    if (tree_claim_seed) begin
+      bypass = bypass_tree;
+    end else if (drain) begin
+      bypass = bypass_drain;
+    end else if (take_list) begin
+      bypass = bypass_list;
+    end else begin
+      bypass = bypass_link;
     end
   end
 
@@ -709,11 +761,20 @@ module vred_sched #(
     result_data <= s3_push_finish ? head_value : loaded_value;
   end
 
+  // both counts are formed ahead, so the decision only selects
+  logic [4:0] outstanding_kept;
+  logic [4:0] outstanding_added;
+
+  assign outstanding_kept = outstanding - 5'(release_valid);
+  assign outstanding_added = outstanding + 5'd1 - 5'(release_valid);
+
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       outstanding <= 5'd0;
+    end else if (push_finish || drain) begin
+      outstanding <= outstanding_added;
     end else begin
-      outstanding <= outstanding + 5'(push_finish || drain) - 5'(release_valid);
+      outstanding <= outstanding_kept;
     end
   end
 
@@ -726,11 +787,25 @@ module vred_sched #(
   assign seed_dequeue = seed_load && !seed_direct;
   assign seed_queue_count_next = seed_queue_count + 3'(seed_enqueue) - 3'(seed_dequeue);
 
-  always_ff @(posedge clk_core) begin
-    if (seed_enqueue) begin
-      seed_queue_tag[seed_queue_write] <= seed_tag;
-      seed_queue_value[seed_queue_write] <= seed_value;
+  for (genvar i = 0; i < 4; i++) begin : g_seed
+    logic        clk_seed;
+    logic [6:0]  tag;
+    logic [63:0] value;
+
+    vred_clock_gate u_cg_seed (
+      .clk         (clk_core),
+      .enable      (seed_enqueue && seed_queue_write == 2'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (clk_seed)
+    );
+
+    always_ff @(posedge clk_seed) begin
+      tag <= seed_tag;
+      value <= seed_value;
     end
+
+    assign seed_queue_tag[i] = tag;
+    assign seed_queue_value[i] = value;
   end
 
   // seeds keep arriving for three cycles after seed_hold rises, so hold as soon as one waits
@@ -848,11 +923,25 @@ module vred_sched #(
     append_held_tail <= queue_tail[beat_tag];
   end
 
-  always_ff @(posedge clk_core) begin
-    if (append_held) begin
-      entry_next[append_held_tail] <= link_held_entry;
-      entry_next_last[append_held_tail] <= link_held_last;
+  for (genvar i = 0; i < 128; i++) begin : g_next
+    logic       clk_next;
+    logic [6:0] next;
+    logic       next_last;
+
+    vred_clock_gate u_cg_next (
+      .clk         (clk_core),
+      .enable      (append_held && append_held_tail == 7'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (clk_next)
+    );
+
+    always_ff @(posedge clk_next) begin
+      next <= link_held_entry;
+      next_last <= link_held_last;
     end
+
+    assign entry_next[i] = next;
+    assign entry_next_last[i] = next_last;
   end
 
   assign pending_next_entry = (append_held && append_held_tail == dequeue_pending_entry)
@@ -860,25 +949,54 @@ module vred_sched #(
   assign pending_next_last = (append_held && append_held_tail == dequeue_pending_entry)
                            ? link_held_last : entry_next_last[dequeue_pending_entry];
 
-  always_ff @(posedge clk_core) begin
-    if (beat_valid) begin
-      queue_tail[beat_tag] <= beat_entry;
-    end
-  end
+  // a link to an empty queue and a pending head move write the head, the link taking the same beat
+  logic head_link;
+  logic head_move;
 
-  always_ff @(posedge clk_core) begin
-    if (dequeue_pending && !pending_single) begin
-      queue_head[dequeue_pending_tag] <= pending_next_entry;
-      queue_head_last[dequeue_pending_tag] <= pending_next_last;
+  assign head_link = beat_valid && !queue_nonempty[beat_tag];
+  assign head_move = dequeue_pending && (!pending_single || pending_refill);
+
+  for (genvar i = 0; i < 128; i++) begin : g_queue
+    logic       clk_tail;
+    logic       clk_head;
+    logic       link_here;
+    logic [6:0] tail;
+    logic [6:0] head;
+    logic       first_last;
+
+    vred_clock_gate u_cg_tail (
+      .clk         (clk_core),
+      .enable      (beat_valid && beat_tag == 7'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (clk_tail)
+    );
+
+    always_ff @(posedge clk_tail) begin
+      tail <= beat_entry;
     end
-    if (dequeue_pending && pending_single && pending_refill) begin
-      queue_head[dequeue_pending_tag] <= beat_entry;
-      queue_head_last[dequeue_pending_tag] <= beat_last;
+
+    assign link_here = head_link && beat_tag == 7'(i);
+
+    vred_clock_gate u_cg_head (
+      .clk         (clk_core),
+      .enable      (link_here || (head_move && dequeue_pending_tag == 7'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (clk_head)
+    );
+
+    always_ff @(posedge clk_head) begin
+      if (link_here || pending_single) begin
+        head <= beat_entry;
+        first_last <= beat_last;
+      end else begin
+        head <= pending_next_entry;
+        first_last <= pending_next_last;
+      end
     end
-    if (beat_valid && !queue_nonempty[beat_tag]) begin
-      queue_head[beat_tag] <= beat_entry;
-      queue_head_last[beat_tag] <= beat_last;
-    end
+
+    assign queue_tail[i] = tail;
+    assign queue_head[i] = head;
+    assign queue_head_last[i] = first_last;
   end
 
   always_ff @(posedge clk_core) begin

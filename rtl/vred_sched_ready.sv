@@ -1,6 +1,7 @@
 module vred_sched_ready (
   input  logic            clk_core,
   input  logic            rst_core_n,
+  input  logic            scan_en,
   input  logic [2:0]      push,
   input  logic [2:0][6:0] push_tag,
   input  logic            pop,
@@ -30,13 +31,28 @@ module vred_sched_ready (
     end
   end
 
-  // storage
-  always_ff @(posedge clk_core) begin
-    for (int k = 0; k < 3; k++) begin
-      if (k < int'(push_count)) begin
-        tags[write_index + 7'(k)] <= ordered_tag[k];
-      end
+  // storage, each entry on its own gated clock
+  for (genvar i = 0; i < 128; i++) begin : g_entry
+    logic       clk_entry;
+    logic [1:0] offset;
+    logic       written;
+    logic [6:0] tag;
+
+    assign offset = 2'(7'(i) - write_index);
+    assign written = 7'(7'(i) - write_index) < 7'(push_count);
+
+    vred_clock_gate u_cg_entry (
+      .clk         (clk_core),
+      .enable      (written),
+      .test_enable (scan_en),
+      .gated_clk   (clk_entry)
+    );
+
+    always_ff @(posedge clk_entry) begin
+      tag <= ordered_tag[offset];
     end
+
+    assign tags[i] = tag;
   end
 
   // pointers

@@ -1,8 +1,9 @@
 module vred_sched_tree #(
-  parameter int STORE_ENTRIES = 56
+  parameter int STORE_ENTRIES = 50
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,
+  input  logic         scan_en,
 
   input  logic         beat_valid,
   input  logic [6:0]   beat_tag,
@@ -49,19 +50,20 @@ module vred_sched_tree #(
 
   localparam int LEVELS = 12;
   localparam int DEPTH = 3;
-  localparam int START_DEPTH = 8;
+  localparam int START_DEPTH = 16;
+  localparam int START_BITS = $clog2(START_DEPTH);
   localparam int STORE_BITS = $clog2(STORE_ENTRIES);
   localparam logic [6:0] MOST_LEFTOVERS = 7'd12;
 
-  function automatic logic [3:0] ones_below(input logic [12:0] value);
-    ones_below = 4'd0;
+  function automatic logic [3:0] trailing_ones(input logic [12:0] value);
+    trailing_ones = 4'd0;
     for (int i = 12; i >= 0; i--) begin
       if (!value[i]) begin
-        ones_below = 4'(i);
+        trailing_ones = 4'(i);
       end
     end
     if (&value) begin
-      ones_below = 4'd13;
+      trailing_ones = 4'd13;
     end
   endfunction
 
@@ -92,7 +94,7 @@ module vred_sched_tree #(
       slot_level <= 4'd0;
     end else begin
       count <= count + 13'd1;
-      slot_level <= ones_below(count + 13'd1);
+      slot_level <= trailing_ones(count + 13'd1);
     end
   end
 
@@ -108,6 +110,13 @@ module vred_sched_tree #(
   assign link_count = beat_first ? 13'd1 : open_count + 13'd1;
   assign close_now = tree_link && beat_last;
 
+  // leftovers of a tree that closes now, formed from the registered count ahead of the link
+  logic [3:0] open_leftovers;
+  logic [3:0] link_leftovers;
+
+  assign open_leftovers = popcount(open_count + 13'd1);
+  assign link_leftovers = beat_first ? 4'd1 : open_leftovers;
+
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       open_count <= 13'd0;
@@ -118,10 +127,22 @@ module vred_sched_tree #(
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (close_now) begin
-      tree_total[beat_tag] <= link_count;
+  for (genvar i = 0; i < 128; i++) begin : g_total
+    logic        clk_total;
+    logic [12:0] total;
+
+    vred_clock_gate u_cg_total (
+      .clk         (clk_core),
+      .enable      (close_now && beat_tag == 7'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (clk_total)
+    );
+
+    always_ff @(posedge clk_total) begin
+      total <= link_count;
     end
+
+    assign tree_total[i] = total;
   end
 
   logic        close_held;
@@ -140,25 +161,25 @@ module vred_sched_tree #(
 
   // trees waiting to start, in intake order
   logic [6:0] start_list [START_DEPTH];
-  logic [2:0] start_read;
-  logic [2:0] start_write;
-  logic [3:0] start_count;
+  logic [START_BITS-1:0] start_read;
+  logic [START_BITS-1:0] start_write;
+  logic [START_BITS:0]   start_count;
   logic       start_push;
   logic       start_pop;
-  logic [3:0] start_count_next;
+  logic [START_BITS:0]   start_count_next;
   logic       stream_valid;
 
   assign start_push = tree_link && beat_first;
-  assign start_count_next = start_count + 4'(start_push) - 4'(start_pop);
-  assign stream_valid = start_count != 4'd0;
+  assign start_count_next = start_count + (START_BITS+1)'(start_push) - (START_BITS+1)'(start_pop);
+  assign stream_valid = start_count != '0;
 
   // head of the list in a register, so that lookups by it start at a flop
-  logic [2:0] start_read_next;
+  logic [START_BITS-1:0] start_read_next;
 
-  assign start_read_next = start_read + 3'(start_pop);
+  assign start_read_next = start_read + START_BITS'(start_pop);
 
   always_ff @(posedge clk_core) begin
-    if (start_count == 4'(start_pop)) begin
+    if (start_count == (START_BITS+1)'(start_pop)) begin
       stream_tag <= beat_tag;
     end else begin
       stream_tag <= start_list[start_read_next];
@@ -174,15 +195,15 @@ module vred_sched_tree #(
   // three more links can follow the hold, and each can be a tree first beat
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
-      start_read <= 3'd0;
-      start_write <= 3'd0;
-      start_count <= 4'd0;
+      start_read <= '0;
+      start_write <= '0;
+      start_count <= '0;
       tree_hold <= 1'b0;
     end else begin
-      start_read <= start_read + 3'(start_pop);
-      start_write <= start_write + 3'(start_push);
+      start_read <= start_read_next;
+      start_write <= start_write + START_BITS'(start_push);
       start_count <= start_count_next;
-      tree_hold <= start_count_next >= 4'(START_DEPTH - 3);
+      tree_hold <= start_count_next >= (START_BITS+1)'(START_DEPTH - 3);
     end
   end
 
@@ -203,7 +224,6 @@ module vred_sched_tree #(
   logic        need_held;
   logic [6:0]  need_held_tag;
   logic        closed_visible;
-  logic [12:0] count_visible;
   logic [6:0]  need_next;
 
   always_ff @(posedge clk_core) begin
@@ -216,16 +236,21 @@ module vred_sched_tree #(
   end
 
   assign closed_visible = tree_closed[stream_tag] || (close_now && beat_tag == stream_tag);
-  assign count_visible = (close_now && beat_tag == stream_tag) ? link_count : tree_total[stream_tag];
-  assign need_next = closed_visible ? 7'(popcount(count_visible)) : MOST_LEFTOVERS;
+  assign need_next = !closed_visible ? MOST_LEFTOVERS
+                   : (close_now && beat_tag == stream_tag) ? 7'(link_leftovers)
+                   : 7'(popcount(tree_total[stream_tag]));
 
   assign commit_ok = committed + need <= 7'(STORE_ENTRIES);
   assign start_now = beat_go && !stream_started;
   assign adjust = close_now && beat_tag == stream_tag
                && ((stream_started && stream_reserved_full) || (start_now && need_full));
-  assign committed_next = committed + (start_now ? need : 7'd0)
-                        - (adjust ? MOST_LEFTOVERS - 7'(popcount(link_count)) : 7'd0)
-                        - 7'(finish_go);
+  // the correction at a close depends on the link of this cycle, so both results are formed and selected
+  logic [6:0] committed_base;
+  logic [6:0] committed_corrected;
+
+  assign committed_base = committed + (start_now ? need : 7'd0) - 7'(finish_go);
+  assign committed_corrected = committed_base - MOST_LEFTOVERS + 7'(link_leftovers);
+  assign committed_next = adjust ? committed_corrected : committed_base;
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
@@ -485,6 +510,7 @@ module vred_sched_tree #(
   logic        arrival_leftover;
   logic        arrival_store;
   logic        arrival_level_write;
+  logic        arrival_level_data;
   logic        arrival_first;
   logic [3:0]  arrival_next;
   logic [12:0] arrival_span;
@@ -500,6 +526,9 @@ module vred_sched_tree #(
   assign arrival_leftover = arrival_known && !arrival_position[0] && arrival_span == arrival_position + 13'd1;
   assign arrival_store = arrival && (arrival_kind == KIND_FINISH || arrival_leftover);
   assign arrival_level_write = arrival && !arrival_store;
+
+  // the data goes into the free entry whatever the class, and only the valid bit waits for it
+  assign arrival_level_data = arrival && arrival_kind != KIND_FINISH;
   assign arrival_first = arrival_kind == KIND_FINISH || leftover_from(arrival_n, 4'd1) == arrival_level;
   assign arrival_next = leftover_from(arrival_n, arrival_level + 4'd1);
 
@@ -574,16 +603,42 @@ module vred_sched_tree #(
           level_next[l][e] <= leftover_from(close_held_count, 4'(l + 2));
         end
         if (arrival_level_write && int'(arrival_index) == l && 2'(e) == level_free[l]) begin
-          level_tag[l][e] <= arrival_tag;
-          level_value[l][e] <= arrival_value;
-          level_null[l][e] <= arrival_null;
-          level_flags[l][e] <= arrival_flags;
           for (int j = 0; j < DEPTH; j++) begin
             level_older[l][j][e] <= 1'b1;
             level_older[l][e][j] <= 1'b0;
           end
         end
       end
+    end
+  end
+
+  // level entry data, written on its own gated clock
+  for (genvar l = 0; l < LEVELS; l++) begin : g_level
+    for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+      logic        clk_entry;
+      logic [6:0]  tag;
+      logic [63:0] value;
+      logic        null_bit;
+      logic [4:0]  flags;
+
+      vred_clock_gate u_cg_level (
+        .clk         (clk_core),
+        .enable      (arrival_level_data && arrival_index == 4'(l) && level_free[l] == 2'(e)),
+        .test_enable (scan_en),
+        .gated_clk   (clk_entry)
+      );
+
+      always_ff @(posedge clk_entry) begin
+        tag <= arrival_tag;
+        value <= arrival_value;
+        null_bit <= arrival_null;
+        flags <= arrival_flags;
+      end
+
+      assign level_tag[l][e] = tag;
+      assign level_value[l][e] = value;
+      assign level_null[l][e] = null_bit;
+      assign level_flags[l][e] = flags;
     end
   end
 
@@ -603,11 +658,18 @@ module vred_sched_tree #(
   logic [STORE_BITS-1:0] partner_index;
 
   // the entry is written one cycle after it is chosen, which splits classification from the partner search
+  logic insert_seeded_held;
+
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       insert <= 1'b0;
     end else begin
       insert <= arrival_store || mover_go;
+    end
+    if (arrival_store) begin
+      insert_seeded_held <= seeded[arrival_tag] || (seed_load && seed_load_tag == arrival_tag);
+    end else begin
+      insert_seeded_held <= seeded[port_tag] || (seed_load && seed_load_tag == port_tag);
     end
     if (arrival_store) begin
       insert_tag <= arrival_tag;
@@ -628,21 +690,33 @@ module vred_sched_tree #(
     end
   end
 
-  assign insert_seeded = seeded[insert_tag] || (seed_load && seed_load_tag == insert_tag);
+  // a seed written while the entry waited is seen here
+  assign insert_seeded = insert_seeded_held || (seed_load && seed_load_tag == insert_tag);
 
+  // the free entry is found a cycle ahead, leaving out the one that is being filled
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      free_found <= 1'b0;
+      free_index <= '0;
+    end else begin
+      free_found <= 1'b0;
+      for (int i = STORE_ENTRIES - 1; i >= 0; i--) begin
+        if (!store_valid[i] && !(insert && free_index == STORE_BITS'(i))) begin
+          free_found <= 1'b1;
+          free_index <= STORE_BITS'(i);
+        end
+      end
+    end
+  end
+
+  // at most one leftover of a tree waits at a level, so the match needs no priority
   always_comb begin
-    free_found = 1'b0;
-    free_index = '0;
     partner_found = 1'b0;
     partner_index = '0;
-    for (int i = STORE_ENTRIES - 1; i >= 0; i--) begin
-      if (!store_valid[i]) begin
-        free_found = 1'b1;
-        free_index = STORE_BITS'(i);
-      end
+    for (int i = 0; i < STORE_ENTRIES; i++) begin
       if (store_valid[i] && !store_first[i] && store_tag[i] == insert_tag && store_level[i] == insert_next) begin
         partner_found = 1'b1;
-        partner_index = STORE_BITS'(i);
+        partner_index = partner_index | STORE_BITS'(i);
       end
     end
   end
@@ -674,15 +748,9 @@ module vred_sched_tree #(
   always_ff @(posedge clk_core) begin
     for (int i = 0; i < STORE_ENTRIES; i++) begin
       if (insert && free_index == STORE_BITS'(i)) begin
-        store_tag[i] <= insert_tag;
-        store_level[i] <= insert_first ? insert_next : insert_level;
-        store_first[i] <= insert_first;
         store_paired[i] <= insert_first && insert_next != 4'd0 && partner_found;
         store_partner[i] <= partner_index;
         store_seeded[i] <= insert_seeded;
-        store_value[i] <= insert_value;
-        store_null[i] <= insert_null;
-        store_flags[i] <= insert_flags;
       end else begin
         if (insert && !insert_first && store_valid[i] && store_first[i] && store_tag[i] == insert_tag
             && store_level[i] == insert_level) begin
@@ -694,6 +762,40 @@ module vred_sched_tree #(
         end
       end
     end
+  end
+
+  // store entry data, written on its own gated clock
+  for (genvar i = 0; i < STORE_ENTRIES; i++) begin : g_store
+    logic        clk_entry;
+    logic [6:0]  tag;
+    logic [3:0]  level;
+    logic        first;
+    logic [63:0] value;
+    logic        null_bit;
+    logic [4:0]  flags;
+
+    vred_clock_gate u_cg_store (
+      .clk         (clk_core),
+      .enable      (insert && free_index == STORE_BITS'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (clk_entry)
+    );
+
+    always_ff @(posedge clk_entry) begin
+      tag <= insert_tag;
+      level <= insert_first ? insert_next : insert_level;
+      first <= insert_first;
+      value <= insert_value;
+      null_bit <= insert_null;
+      flags <= insert_flags;
+    end
+
+    assign store_tag[i] = tag;
+    assign store_level[i] = level;
+    assign store_first[i] = first;
+    assign store_value[i] = value;
+    assign store_null[i] = null_bit;
+    assign store_flags[i] = flags;
   end
 
   // finishing candidates: the lowest ready entry is chosen, and its values are read a cycle later.
@@ -769,7 +871,7 @@ module vred_sched_tree #(
         assert (free_found) else $error("leftover store overflow");
       end
       assert (committed <= 7'(STORE_ENTRIES)) else $error("leftover store over-committed");
-      assert (!(start_push && start_count == 4'(START_DEPTH))) else $error("tree start list overflow");
+      assert (!(start_push && start_count == (START_BITS+1)'(START_DEPTH))) else $error("tree start list overflow");
       for (int l = 0; l < LEVELS; l++) begin
         if (arrival_level_write && int'(arrival_index) == l) begin
           assert (!level_full[l]) else $error("level buffer overflow");
