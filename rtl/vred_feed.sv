@@ -104,13 +104,11 @@ module vred_feed #(
     end
   end
 
-`ifndef SYNTHESIS
   always_ff @(posedge clk_core) begin
     if (rst_core_n && feed_valid) begin
       assert (credits != '0) else $error("vred_feed: push with no skid credit");
     end
   end
-`endif
 
   // entry release after this feeder's read
   always_ff @(posedge clk_core) begin

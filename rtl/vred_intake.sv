@@ -321,7 +321,6 @@ module vred_intake (
     assign lane_wr_mask[LANE_B+1]   = stage_mask[column][3];
   end
 
-`ifndef SYNTHESIS
   always_ff @(posedge clk_core) begin
     if (rst_core_n && s1_valid) begin
       assert (next_valid) else $error("vred_intake: beat with no free entry");
@@ -330,6 +329,5 @@ module vred_intake (
       assert (credits != 8'd0) else $error("vred_intake: beat accepted with no credit");
     end
   end
-`endif
 
 endmodule

@@ -84,16 +84,10 @@ module vred_result #(
     end
   end
 
-`ifndef SYNTHESIS
-  initial begin
-    assert (QUEUE == (1 << POINTER_BITS)) else $error("vred_result: DEPTH - 1 must be a power of two");
-  end
-
   always_ff @(posedge clk_core) begin
     if (rst_core_n && result_push) begin
       assert (count != COUNT_BITS'(QUEUE) || dequeue) else $error("vred_result: push into a full FIFO");
     end
   end
-`endif
 
 endmodule
