@@ -1,0 +1,40 @@
+export PLATFORM = asap7
+export DESIGN_NAME = vred
+export DESIGN_NICKNAME = vred
+
+TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT := $(abspath $(TOP_FLOW)/../..)
+
+# netlist, constraints and hardened blocks
+# TOP_TILE_LEF and TOP_TILE_LIB name the tile's abstract and its slow timing view.
+export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
+export SDC_FILE = $(PROJECT)/constraints/vred.func.sdc
+export ADDITIONAL_LEFS = $(TOP_TILE_LEF) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(TOP_TILE_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# libraries: LVT first, so flops of repair and clock buffers are LVT
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+
+# floorplan
+include $(TOP_FLOW)/outline.mk
+export PRE_FLOORPLAN_TCL = $(PROJECT)/flow/tile/dont_use.tcl
+export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT)/flow/tile/scan_swap.tcl
+export POST_TAPCELL_TCL = $(TOP_FLOW)/slices.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export MACRO_PLACE_HALO = 1.08 1.08
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export TNS_END_PERCENT = 100
+
+# reports
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl
