@@ -798,28 +798,119 @@ module vred_sched_tree #(
     assign store_flags[i] = flags;
   end
 
-  // finishing candidates: the lowest ready entry is chosen, and its values are read a cycle later.
-  // both registered choices stay out of the search, so a choice never names an entry that the add
-  // of the same cycle removes.
+  // trees with work left in the store, oldest first, each with the store entry of its accumulator
+  logic                  order_valid [STORE_ENTRIES];
+  logic [6:0]            order_tag [STORE_ENTRIES];
+  logic                  order_acc [STORE_ENTRIES];
+  logic [STORE_BITS-1:0] order_index [STORE_ENTRIES];
+  logic                  order_remove;
+  logic                  order_found_remove;
+  logic [STORE_BITS-1:0] order_remove_at;
+  logic                  order_full;
+
+  assign order_remove = finish_go && candidate_seed;
+
+  always_comb begin
+    order_found_remove = 1'b0;
+    order_remove_at = '0;
+    for (int p = 0; p < STORE_ENTRIES; p++) begin
+      if (order_valid[p] && order_tag[p] == candidate_tag) begin
+        order_found_remove = 1'b1;
+        order_remove_at = order_remove_at | STORE_BITS'(p);
+      end
+    end
+  end
+
+  assign order_full = order_valid[STORE_ENTRIES - 1];
+
+  // valid bits after the removal, used to find the tail for a new tree
+  logic order_next_valid [STORE_ENTRIES];
+  logic order_tail [STORE_ENTRIES];
+
+  always_comb begin
+    for (int p = 0; p < STORE_ENTRIES; p++) begin
+      if (order_remove && STORE_BITS'(p) >= order_remove_at) begin
+        order_next_valid[p] = (p + 1 < STORE_ENTRIES) ? order_valid[(p + 1) % STORE_ENTRIES] : 1'b0;
+      end else begin
+        order_next_valid[p] = order_valid[p];
+      end
+    end
+    for (int p = 0; p < STORE_ENTRIES; p++) begin
+      order_tail[p] = !order_next_valid[p] && (p == 0 || order_next_valid[(p + STORE_ENTRIES - 1) % STORE_ENTRIES]);
+    end
+  end
+
+  // a finished tree leaves its place and the younger ones move up by one
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      for (int p = 0; p < STORE_ENTRIES; p++) begin
+        order_valid[p] <= 1'b0;
+        order_acc[p] <= 1'b0;
+      end
+    end else begin
+      for (int p = 0; p < STORE_ENTRIES; p++) begin
+        int from;
+        logic moved_valid;
+        logic moved_acc;
+        from = (order_remove && STORE_BITS'(p) >= order_remove_at) ? p + 1 : p;
+        if (from < STORE_ENTRIES) begin
+          moved_valid = order_valid[from];
+          moved_acc = order_acc[from];
+          order_tag[p] <= order_tag[from];
+          order_index[p] <= order_index[from];
+          if (insert && insert_first && order_valid[from] && order_tag[from] == insert_tag) begin
+            moved_acc = 1'b1;
+            order_index[p] <= free_index;
+          end
+          if (finish_go && order_valid[from] && order_tag[from] == candidate_tag) begin
+            moved_acc = 1'b0;
+          end
+        end else begin
+          moved_valid = 1'b0;
+          moved_acc = 1'b0;
+        end
+        if (start_now && order_tail[p]) begin
+          moved_valid = 1'b1;
+          moved_acc = 1'b0;
+          order_tag[p] <= stream_tag;
+        end
+        order_valid[p] <= moved_valid;
+        order_acc[p] <= moved_acc;
+      end
+    end
+  end
+
+  // finishing candidates: the oldest tree whose accumulator can take its next add is chosen, and the
+  // values are read a cycle later. both registered choices stay out of the search, so a choice never
+  // names an entry that the add of the same cycle removes. the choice is held until the candidate
+  // takes it, because a search that skips its last choice alternates between the two oldest trees.
+  logic                  entry_ready [STORE_ENTRIES];
   logic                  ready_found;
   logic [STORE_BITS-1:0] ready_index;
   logic                  chosen_valid;
-  logic                  chosen_seed;
   logic [STORE_BITS-1:0] chosen_index;
-  logic [STORE_BITS-1:0] chosen_partner;
-  logic [6:0]            chosen_tag;
-  logic [3:0]            chosen_level;
+  logic                  candidate_load;
+  logic                  chosen_load;
+
+  assign candidate_load = !candidate_valid || finish_go;
+  assign chosen_load = !chosen_valid || candidate_load;
+
+  always_comb begin
+    for (int i = 0; i < STORE_ENTRIES; i++) begin
+      entry_ready[i] = store_valid[i] && store_first[i]
+                    && (store_level[i] != 4'd0 ? store_paired[i] : store_seeded[i])
+                    && !(chosen_valid && chosen_index == STORE_BITS'(i))
+                    && !(candidate_valid && candidate_index == STORE_BITS'(i));
+    end
+  end
 
   always_comb begin
     ready_found = 1'b0;
     ready_index = '0;
-    for (int i = STORE_ENTRIES - 1; i >= 0; i--) begin
-      if (store_valid[i] && store_first[i]
-          && (store_level[i] != 4'd0 ? store_paired[i] : store_seeded[i])
-          && !(chosen_valid && chosen_index == STORE_BITS'(i))
-          && !(candidate_valid && candidate_index == STORE_BITS'(i))) begin
+    for (int p = STORE_ENTRIES - 1; p >= 0; p--) begin
+      if (order_valid[p] && order_acc[p] && entry_ready[order_index[p]]) begin
         ready_found = 1'b1;
-        ready_index = STORE_BITS'(i);
+        ready_index = order_index[p];
       end
     end
   end
@@ -829,28 +920,28 @@ module vred_sched_tree #(
       chosen_valid <= 1'b0;
       candidate_valid <= 1'b0;
     end else begin
-      chosen_valid <= ready_found;
-      if (!candidate_valid || finish_go) begin
+      if (chosen_load) begin
+        chosen_valid <= ready_found;
+      end
+      if (candidate_load) begin
         candidate_valid <= chosen_valid;
       end
     end
-    chosen_index <= ready_index;
-    chosen_partner <= store_partner[ready_index];
-    chosen_seed <= store_level[ready_index] == 4'd0;
-    chosen_tag <= store_tag[ready_index];
-    chosen_level <= store_level[ready_index];
-    if (!candidate_valid || finish_go) begin
+    if (chosen_load) begin
+      chosen_index <= ready_index;
+    end
+    if (candidate_load) begin
       candidate_index <= chosen_index;
-      candidate_partner <= chosen_partner;
-      candidate_seed <= chosen_seed;
-      candidate_tag <= chosen_tag;
-      candidate_level <= chosen_level;
+      candidate_partner <= store_partner[chosen_index];
+      candidate_seed <= store_level[chosen_index] == 4'd0;
+      candidate_tag <= store_tag[chosen_index];
+      candidate_level <= store_level[chosen_index];
       candidate_a <= store_value[chosen_index];
       candidate_a_null <= store_null[chosen_index];
       candidate_a_flags <= store_flags[chosen_index];
-      candidate_b <= store_value[chosen_partner];
-      candidate_b_null <= store_null[chosen_partner];
-      candidate_b_flags <= store_flags[chosen_partner];
+      candidate_b <= store_value[store_partner[chosen_index]];
+      candidate_b_null <= store_null[store_partner[chosen_index]];
+      candidate_b_flags <= store_flags[store_partner[chosen_index]];
     end
   end
 
@@ -871,6 +962,10 @@ module vred_sched_tree #(
         assert (free_found) else $error("leftover store overflow");
       end
       assert (committed <= 7'(STORE_ENTRIES)) else $error("leftover store over-committed");
+      assert (!(start_now && order_full && !order_remove)) else $error("finishing order list overflow");
+      if (order_remove) begin
+        assert (order_found_remove) else $error("finished tree missing from the finishing order");
+      end
       assert (!(start_push && start_count == (START_BITS+1)'(START_DEPTH))) else $error("tree start list overflow");
       for (int l = 0; l < LEVELS; l++) begin
         if (arrival_level_write && int'(arrival_index) == l) begin
