@@ -319,10 +319,26 @@ module vred_tb;
   logic [63:0]   inject_seed_data;
   logic [6:0]    inject_seed_tag;
 
+  function automatic real plain_element(int j, int beat, int i);
+    return real'(1 + (job_pattern[j] * 13 + beat * 7 + i * 3) % 29) * 0.25;
+  endfunction
+
+  // mask kind 4 cancels the sum exactly at one lane, kind 5 cancels every pair, so the result is +0
   function automatic logic [63:0] synth_element(int j, int b, int i);
     int beat;
+    real partial;
     beat = job_rec[j] == -2 ? 0 : b;
-    return $realtobits(real'(1 + (job_pattern[j] * 13 + beat * 7 + i * 3) % 29) * 0.25);
+    if (job_mask_kind[j] == 4 && i == job_pattern[j] % 16) begin
+      partial = $bitstoreal(job_seed[j]);
+      for (int k = 0; k < i; k++) begin
+        partial += plain_element(j, beat, k);
+      end
+      return $realtobits(-partial);
+    end
+    if (job_mask_kind[j] == 5 && i % 2 == 1) begin
+      return $realtobits(-plain_element(j, beat, i - 1));
+    end
+    return $realtobits(plain_element(j, beat, i));
   endfunction
 
   function automatic logic [15:0] synth_mask(int j, int b);
@@ -332,6 +348,7 @@ module vred_tb;
       1: return ~(16'h1 << ((job_pattern[j] + beat) % 16));
       2: return (beat % 2 == 1) ? 16'h0000 : 16'hffff;
       3: return 16'h0000;
+      4: return 16'hffff >> (15 - job_pattern[j] % 16);
       default: return 16'hffff;
     endcase
   endfunction
@@ -399,7 +416,7 @@ module vred_tb;
     job_mask_kind[j] = mask_kind;
     job_beats[j] = beats;
     job_tree[j] = tree;
-    job_seed[j] = $realtobits(0.5 + real'(job_pattern[j] % 50));
+    job_seed[j] = mask_kind == 5 ? 64'h8000_0000_0000_0000 : $realtobits(0.5 + real'(job_pattern[j] % 50));
     job_flags[j] = 5'b0;
     return j;
   endfunction
@@ -531,6 +548,7 @@ module vred_tb;
     if (op_offer_inject) begin
       op_offer_inject = 0;
       inject_op = 0;
+      inject_op_cycle = cycle;
       return;
     end
     j = op_offer_job;
@@ -562,6 +580,7 @@ module vred_tb;
     if (seed_offer_inject) begin
       seed_offer_inject = 0;
       inject_seed = 0;
+      inject_seed_cycle = cycle;
       return;
     end
     job_seeded[seed_offer_job] = 1;
@@ -831,6 +850,24 @@ module vred_tb;
     end
   endtask
 
+  longint inject_op_cycle = 0;
+  longint inject_seed_cycle = 0;
+
+  task automatic inject_together(input int beat_tag, input int seed_tag);
+    settle();
+    inject_tag = beat_tag[6:0];
+    inject_mode = 0;
+    inject_first = 0;
+    inject_last = 1;
+    inject_seed_data = $realtobits(-12345.0);
+    inject_seed_tag = seed_tag[6:0];
+    inject_op = 1;
+    inject_seed = 1;
+    while (inject_op || inject_seed) begin
+      @(negedge clk_core);
+    end
+  endtask
+
   // APB master
   int apb_core_waits_max = 0;
 
@@ -1091,11 +1128,12 @@ module vred_tb;
 
   // throughput windows
   function automatic string ratio(longint beats, longint span);
-    return $sformatf("%0.3f", span > 0 ? real'(beats) / real'(span) : 0.0);
+    return $sformatf("%0.4f", span > 0 ? real'(beats) / real'(span) : 0.0);
   endfunction
 
   // sizes of the runs, kept in variables so that the simulator's build keeps these loops as loops
-  int tree_rounds = 6;
+  int tree_rounds = 20;
+  int warm_rounds = 8;
   int longest_short_tree = 9;
   int burst_trees = 30;
   int longest_lone = 3;
@@ -1107,6 +1145,10 @@ module vred_tb;
   int seeded_jobs = 48;
   int fill_jobs = 40;
   int reused_entry_jobs = 136;
+  int random_trees = 30;
+  int mixed_jobs = 160;
+  int sweep_tags = TAGS;
+  int reset_offset_last = 570;
 
   // runs
   task automatic run_special();
@@ -1121,6 +1163,18 @@ module vred_tb;
     for (int r = first; r < first + count; r++) begin
       j = plan_record(r);
       job_first_delay[j] = (r % 3 == 0) ? -1 : 1 + (r % 5);
+      commit_job(j);
+    end
+    wait_all(5000);
+
+    // exact cancellation at every lane, and in every pair of a tree
+    for (int lane = 0; lane < 16; lane++) begin
+      j = plan_synth(1, 0, 4, 0);
+      job_pattern[j] = 16 * $urandom_range(0, 600) + lane;
+      commit_job(j);
+    end
+    for (int k = 0; k < 6; k++) begin
+      j = plan_synth(1 + k, 1, 5, 0);
       commit_job(j);
     end
     wait_all(5000);
@@ -1183,6 +1237,10 @@ module vred_tb;
       j = plan_record(r);
       commit_job(j);
     end
+    for (int k = 0; k < mixed_jobs; k++) begin
+      j = plan_synth($urandom_range(2, 12), k % 4 == 1, k % 3 == 0 ? 1 : 0, 0);
+      commit_job(j);
+    end
     wait_all(5000);
   endtask
 
@@ -1204,7 +1262,7 @@ module vred_tb;
   task automatic tree_measure(input longint beats, input longint span, input string what);
     real value;
     value = span > 0 ? real'(beats) / real'(span) : 0.0;
-    $display("%s: %0d beats in %0d cycles (%0.3f)", what, beats, span, value);
+    $display("%s: %0d beats in %0d cycles (%0.4f)", what, beats, span, value);
     if (tree_figure < 0.0 || value < tree_figure) begin
       tree_figure = value;
     end
@@ -1225,8 +1283,8 @@ module vred_tb;
       j = plan_record(r);
       commit_job(j);
       limit = job_beats[j] > TREE_LIMIT ? TREE_LIMIT : job_beats[j];
-      if (limit > 256) begin
-        wait_beats(j, 128, 10000);
+      if (limit > 1024) begin
+        wait_beats(j, 512, 10000);
         start_cycle = cycle;
         start_beats = job_next[j];
         wait_beats(j, limit, 4 * limit);
@@ -1243,7 +1301,7 @@ module vred_tb;
         fail($sformatf("tree of %0d beats: ERR %h, expected 0", job_beats[j], err));
       end
     end
-    $display("FIGURE tree_beats_per_cycle %0.3f", tree_figure);
+    $display("FIGURE tree_beats_per_cycle %0.4f", tree_figure);
   endtask
 
   task automatic run_tree_short();
@@ -1273,12 +1331,19 @@ module vred_tb;
     end
     wait_all(5000);
 
-    // 1 to 9 beats, cycling, measured after the first round
+    // random lengths back to back
+    for (int k = 0; k < random_trees; k++) begin
+      j = plan_synth($urandom_range(1, 40), 1, k % 5 == 2 ? 1 : 0, 0);
+      commit_job(j);
+    end
+    wait_all(5000);
+
+    // 1 to 9 beats, cycling, measured once the beat buffer has filled
     for (int round = 0; round < tree_rounds; round++) begin
       for (int n = 1; n <= longest_short_tree; n++) begin
         j = plan_synth(n, 1, (round + n) % 4 == 0 ? 1 : 0, 0);
         commit_job(j);
-        if (round == 1 && n == 1) begin
+        if (round == warm_rounds && n == 1) begin
           first = j;
         end
         last_job = j;
@@ -1295,7 +1360,7 @@ module vred_tb;
     tree_measure(op_transfers - start_beats, job_last_cycle[last_job] - start_cycle + 1,
                  "trees of 1 to 9 beats back to back");
     wait_all(5000);
-    $display("FIGURE tree_beats_per_cycle %0.3f", tree_figure);
+    $display("FIGURE tree_beats_per_cycle %0.4f", tree_figure);
   endtask
 
   // one reduction alone in the block
@@ -1431,6 +1496,20 @@ module vred_tb;
     wait_all(5000);
     settle();
     res_policy = RES_ALWAYS;
+
+    // every tag busy, results held
+    busy_target = TAGS;
+    for (int k = 0; k < 2 * TAGS; k++) begin
+      j = plan_synth(2 + k % 4, 0, k % 3 == 0 ? 1 : 0, 0);
+      commit_job(j);
+    end
+    while (busy_count < busy_target) begin
+      settle();
+    end
+    res_policy = RES_LOW;
+    cycles(300);
+    res_policy = RES_ALWAYS;
+    wait_all(5000);
     apb_value(ADDR_PARKS, parks, "backpressure");
     $display("PARKS %0d after the back-pressure phases", parks);
     if (parks == 0) begin
@@ -1516,9 +1595,19 @@ module vred_tb;
     end
   endtask
 
+  task automatic tree_traffic(input int jobs);
+    int j;
+    busy_target = TAGS;
+    for (int k = 0; k < jobs; k++) begin
+      j = plan_synth(k < 40 ? 3 + 2 * (k % 2) : 1 + k % 9, 1, k % 4 == 3 ? 1 : 0, 0);
+      commit_job(j);
+    end
+  endtask
+
   task automatic run_reset_core();
     logic [31:0] data;
     logic slverr;
+    bit abandoned;
     int j;
     longint release_cycle;
 
@@ -1526,7 +1615,7 @@ module vred_tb;
     default_first_delay = -1;
     res_policy = RES_RANDOM;
     res_ready_pct = 80;
-    core_traffic(200, 40);
+    core_traffic(300, 96);
     cycles(700);
     offers_in_reset = 1;
     core_reset_assert();
@@ -1552,6 +1641,35 @@ module vred_tb;
     expect_ready(1, CONFIG_BOUND_NS, "core reset, offers after release");
     wait_all(5000);
     expect_counters("after core resets");
+
+    // core resets among back-to-back trees at several points, then trees again on the same tags
+    for (int offset = 250; offset <= reset_offset_last; offset += 80) begin
+      tree_traffic(60);
+      cycles(offset);
+      core_reset_assert();
+      cycles(5);
+      core_reset_release();
+    end
+    tree_traffic(60);
+    wait_all(5000);
+
+    // core reset while a core register read waits for its answer
+    core_traffic(40, 20);
+    cycles(200);
+    fork
+      apb_access(0, ADDR_RESULTS, '0, data, slverr, abandoned);
+      begin
+        repeat (2) @(posedge pclk);
+        core_reset_assert();
+      end
+    join
+    $display("RESULTS read cut by a core reset: %h pslverr %b", data, slverr);
+    if (slverr === 1'b1 && data !== 32'h0) begin
+      fail($sformatf("RESULTS read cut by a core reset gave %h with pslverr", data));
+    end
+    cycles(6);
+    core_reset_release();
+    wait_all(5000);
 
     // APB accesses while the core is in reset
     core_traffic(40, 20);
@@ -1723,6 +1841,7 @@ module vred_tb;
 
   task automatic run_misuse();
     int j;
+    int first_sweep_job;
     int tree_job;
     logic [31:0] data;
     logic [31:0] err_tag;
@@ -1834,6 +1953,66 @@ module vred_tb;
     expect_error(6'b000100, 2, 113, "new capture after clearing");
     clear_errors("new capture");
 
+    // two misuses in one cycle: both bits, and either one in ERR_TAG
+    background(6);
+    j = plan_synth(2, 0, 0, 0);
+    job_fixed_tag[j] = 106;
+    job_hold[j] = 1;
+    commit_job(j);
+    wait_seeded(j, 2000);
+    inject_together(114, 106);
+    cycles(8);
+    apb_value(ADDR_ERR, data, "misuses in one cycle");
+    apb_value(ADDR_ERR_TAG, err_tag, "misuses in one cycle");
+    $display("misuses at cycles %0d (beat) and %0d (seed): ERR %h ERR_TAG %h",
+             inject_op_cycle, inject_seed_cycle, data, err_tag);
+    if (data !== 32'h5) begin
+      fail($sformatf("misuses in one cycle: ERR %h, expected 05", data));
+    end
+    if (err_tag[31] !== 1'b1
+        || !((err_tag[10:0] === {3'd2, 1'b0, 7'd114} && inject_op_cycle <= inject_seed_cycle)
+             || (err_tag[10:0] === {3'd0, 1'b0, 7'd106} && inject_seed_cycle <= inject_op_cycle))) begin
+      fail($sformatf("misuses in one cycle: ERR_TAG %h", err_tag));
+    end
+    clear_errors("misuses in one cycle");
+    job_hold[j] = 0;
+    wait_job(j, 2000);
+
+    // every tag: NO_FIRST while idle
+    settle();
+    wait_all(5000);
+    tag_hi = TAGS - 1;
+    for (int t = 0; t < sweep_tags; t++) begin
+      inject_beat(t, 0, 0, t % 2);
+    end
+    expect_error(6'b000100, 2, 0, "NO_FIRST on every tag");
+    clear_errors("NO_FIRST on every tag");
+
+    // every tag: SEED_BUSY, AFTER_LAST and FIRST_BUSY while its result is held
+    settle();
+    res_policy = RES_LOW;
+    busy_target = TAGS;
+    first_sweep_job = plan_count;
+    for (int t = 0; t < sweep_tags; t++) begin
+      j = plan_synth(1, 0, 0, 0);
+      job_fixed_tag[j] = t;
+      commit_job(j);
+    end
+    for (int k = first_sweep_job; k < plan_count; k++) begin
+      wait_beats(k, 1, 4000);
+    end
+    for (int t = 0; t < sweep_tags; t++) begin
+      inject_seed_item(t);
+      inject_beat(t, 0, 0, 1);
+      inject_beat(t, t % 2, 1, 1);
+    end
+    expect_error(6'b001011, 0, 0, "misuse on every busy tag");
+    $display("misuse on every tag checked at cycle %0d: %0d tags", cycle, sweep_tags);
+    clear_errors("misuse on every busy tag");
+    settle();
+    res_policy = RES_ALWAYS;
+    wait_all(5000);
+
     // TREE_LONG: 4,098 beats, the sum of the first 4,096 is the result
     settle();
     busy_target = 1;
@@ -1875,7 +2054,7 @@ module vred_tb;
       "workload", "backpressure", "lone", "seed", "misuse", "tree_long": watchdog_cycles = 200000;
       default: watchdog_cycles = 100000;
     endcase
-    $display("test %s, clk_core period %0.3f ns, monitors %s", test, period_ns, monitors_on ? "on" : "off");
+    $display("test %s, clk_core period %0.4f ns, monitors %s", test, period_ns, monitors_on ? "on" : "off");
 
     start_up();
     case (test)
