@@ -1308,6 +1308,7 @@ module vred_tb;
     int first;
     int count;
     int j;
+    int late_tree_beats [5] = '{3, 5, 7, 13, 27};
     int last_job;
     longint start_cycle;
     longint start_beats;
@@ -1337,6 +1338,20 @@ module vred_tb;
       commit_job(j);
     end
     wait_all(5000);
+
+    // the last beat hundreds of cycles late, so that the upper leftovers wait in their levels,
+    // with ordered reductions running beside each tree
+    for (int k = 0; k < 5; k++) begin
+      j = plan_synth(late_tree_beats[k], 1, 0, 0);
+      job_late_beat[j] = late_tree_beats[k] - 1;
+      job_late_at[j] = 300 + 40 * k;
+      commit_job(j);
+      for (int o = 0; o < 8; o++) begin
+        j = plan_synth(4, 0, o % 3 == 1 ? 1 : 0, 0);
+        commit_job(j);
+      end
+    end
+    wait_all(8000);
 
     // 1 to 9 beats, cycling, measured once the beat buffer has filled
     for (int round = 0; round < tree_rounds; round++) begin
