@@ -99,7 +99,8 @@ set_false_path -hold -from [get_ports rst_apb_n]
 
 # The raw reset gates op_ready, seed_ready and res_valid after their flops, so that no
 # transfer completes on the edge that clears the logic behind them. The bound counts
-# the port's output delay, which leaves the gate 750 ps from the reset pin.
+# the port's output delay, which leaves 800 ps from the reset pin to op_ready and
+# 750 ps to the other two.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_ports {op_ready seed_ready res_valid}]
 
 # The raw APB reset takes apb_pready down the same way, within one pclk period less

@@ -293,9 +293,14 @@ def main():
             if ports:
                 return ports[0]
             driver = drivers.get(net)
-            if driver is None or not layout["components"][driver[0]][0].startswith(PASS_THROUGH):
+            if driver is None:
                 return None
             master = layout["components"][driver[0]][0]
+            if master.startswith("ICG"):
+                net = net_of.get((driver[0], "CLK"))
+                continue
+            if not master.startswith(PASS_THROUGH):
+                return None
             inputs = [pin for pin, way in cells[master]["pins"].items() if way == "INPUT"]
             net = net_of.get((driver[0], inputs[0])) if len(inputs) == 1 else None
         return None

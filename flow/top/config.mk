@@ -6,9 +6,11 @@ TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT := $(abspath $(TOP_FLOW)/../..)
 
 # netlist, constraints and hardened blocks
-# TOP_TILE_LEF and TOP_TILE_LIB name the tile's abstract and its slow timing view.
+# TOP_TILE_LEF, TOP_TILE_LIB and TOP_TILE_FAST_LIB name the tile's abstract and its
+# slow and fast timing views.
 export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
 export SDC_FILE = $(PROJECT)/constraints/vred.func.sdc
+export TOP_SDC_FILE = $(SDC_FILE)
 export ADDITIONAL_LEFS = $(TOP_TILE_LEF) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(TOP_TILE_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export GDS_ALLOW_EMPTY = fakeregfile.*
@@ -16,6 +18,9 @@ export GDS_ALLOW_EMPTY = fakeregfile.*
 # libraries: LVT first, so flops of repair and clock buffers are LVT
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_TILE_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_TILE_FAST_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 # floorplan
 include $(TOP_FLOW)/outline.mk
@@ -35,6 +40,11 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export TNS_END_PERCENT = 100
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 20
 
 # reports
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl

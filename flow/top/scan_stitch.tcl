@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_band [expr {2.0 * $dbu}]
 
-# follows a clock pin back through buffers to its port
+# follows a clock pin back through buffers and clock gates to its port
 proc clock_port {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
@@ -19,6 +19,11 @@ proc clock_port {iterm} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       return ""
+    }
+    set gate_clock [[$driver getInst] findITerm CLK]
+    if {$gate_clock ne "NULL"} {
+      set net [$gate_clock getNet]
+      continue
     }
     set inputs [lmap term [[$driver getInst] getITerms] {
       expr {[$term isInputSignal] ? $term : [continue]}

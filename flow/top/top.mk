@@ -7,11 +7,13 @@ TOP_RESULTS := $(abspath $(TOP))/orfs/results/asap7/vred/base
 # the tile enters as a hardened block: its abstract and its slow timing view
 TOP_TILE_LEF ?= $(TILE)/views/vred_tile.lef
 TOP_TILE_LIB ?= $(TILE)/views/vred_tile_slow.lib
+TOP_TILE_FAST_LIB ?= $(TILE)/views/vred_tile_fast.lib
 TOP_MACRO_LIBS = $(abspath $(TOP_TILE_LIB)) $(ASAP7_LIB)/fakeregfile_128x64.lib
 
 TOP_FLOW_MAKE = MAKEFLAGS= make -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) WORK_HOME=$(abspath $(TOP))/orfs \
-  TOP_TILE_LEF=$(abspath $(TOP_TILE_LEF)) TOP_TILE_LIB=$(abspath $(TOP_TILE_LIB)) $(FLOW_TOOLS) \
+  TOP_TILE_LEF=$(abspath $(TOP_TILE_LEF)) TOP_TILE_LIB=$(abspath $(TOP_TILE_LIB)) \
+  TOP_TILE_FAST_LIB=$(abspath $(TOP_TILE_FAST_LIB)) $(FLOW_TOOLS) \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 # synthesis, with the tiles as black boxes
@@ -24,7 +26,6 @@ $(TOP)/synth.hash: FORCE
 $(TOP)/synth/synth.v: $(TOP)/synth.hash
 	rm -rf $(TOP)/synth && mkdir -p $(TOP)/synth
 	$(call synthesize,vred,$(TOP_RTL),$(TOP_SDC),$(TOP)/synth,,vred_tile,$(TOP_MACRO_LIBS))
-	grep -h "FLOW-040\|SEQ-0\|ERROR" $(TOP)/synth/synth.log || true
 
 # floorplan: outline, tiles, SRAMs, pins, scan swap, taps and grid
 .PHONY: floorplan-top
@@ -59,6 +60,19 @@ $(TOP)/place.done: $(TOP)/place.hash
 	rm -f $(TOP_RESULTS)/3_* $(TOP)/place.def $(TOP)/place.v
 	$(TOP_FLOW_MAKE) $(TOP_RESULTS)/3_place.odb > $(TOP)/place.log 2>&1 || (tail -30 $(TOP)/place.log; exit 1)
 	$(call export_layout,$(TOP_RESULTS)/3_place.odb,$(abspath $(TOP))/place.def,$(abspath $(TOP))/place.v)
+	cp $< $@
+
+# clock tree, with the constraints read again and timing repaired after it
+.PHONY: cts-top
+cts-top: $(TOP)/cts.done
+
+$(TOP)/cts.hash: FORCE | $(TOP)/place.done
+	$(call hash,$(TOP)/place.done $(addprefix $(TOP_FLOW)/,config.mk post_cts.tcl),$(FLOW_TOOLS))
+
+$(TOP)/cts.done: $(TOP)/cts.hash
+	rm -f $(TOP_RESULTS)/4_* $(TOP)/cts.def
+	$(TOP_FLOW_MAKE) $(TOP_RESULTS)/4_cts.odb > $(TOP)/cts.log 2>&1 || (tail -30 $(TOP)/cts.log; exit 1)
+	$(call export_layout,$(TOP_RESULTS)/4_cts.odb,$(abspath $(TOP))/cts.def,$(abspath $(TOP))/cts.v)
 	cp $< $@
 
 # checks of the placed top
