@@ -197,3 +197,11 @@ clean-tile:
 .PHONY: early-top-synth
 early-top-synth: $(TOP)/synth/synth.v
 	signoff run signoff/vred.toml --early $(TOP)/synth/synth.v --out build/signoff/vred.early_synth
+
+# picture of the placed top
+.PHONY: picture-top
+picture-top: $(TOP)/place.png
+
+$(TOP)/place.png: $(TOP)/place.done
+	cd $(TOP) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=place.def PICTURE_PNG=place.png \
+	  PICTURE_TILE_LEF=$(abspath $(TOP_TILE_LEF)) openroad -exit $(abspath $(TOP_FLOW))/picture.tcl > picture.log 2>&1

@@ -1309,6 +1309,7 @@ module vred_tb;
     int count;
     int j;
     int late_tree_beats [5] = '{3, 5, 7, 13, 27};
+    int store_tree_beats [8] = '{7, 15, 11, 13, 3, 23, 5, 31};
     int last_job;
     longint start_cycle;
     longint start_beats;
@@ -1338,6 +1339,13 @@ module vred_tb;
       commit_job(j);
     end
     wait_all(5000);
+
+    // lengths with many set bits back to back, so that the leftover store fills deep
+    for (int k = 0; k < 80; k++) begin
+      j = plan_synth(store_tree_beats[k % 8], 1, k % 6 == 4 ? 1 : 0, 0);
+      commit_job(j);
+    end
+    wait_all(8000);
 
     // the last beat hundreds of cycles late, so that the upper leftovers wait in their levels,
     // with ordered reductions running beside each tree
