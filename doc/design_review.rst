@@ -30,8 +30,8 @@ plusargs (``test=lone`` and so on); see the testbench section of the specificati
        19 values waiting, so a value is lost or two reductions mix.
      - high
      - A shared leftover store tagged by reduction and level, sized by the project's cycle model of the schedule
-       at the real loop delay. The intake holds a new tree's first beat while the store could overflow. Finishing
-       adds go oldest reduction first, and trees start in intake order.
+       at the real loop delay. A new tree's first beat, once accepted, is held at its beat slot while the store
+       could overflow. Finishing adds go oldest reduction first, and trees start in intake order.
      - ``test=tree_short`` (3+3, 3+1, 5+3, 3+3+64, twenty 5-beat and forty 3-beat trees back to back,
        ``tree_beats_per_cycle`` on back-to-back 1- to 9-beat trees), ``test=tree_long``
    * - R3

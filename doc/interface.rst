@@ -3,7 +3,7 @@ Interface of vred
 
 The block has three handshake ports on clk_core (operand intake, seed and result), the load-return pass-through on
 clk_core, an APB slave on pclk, and scan ports. Its behaviour behind the ports, the misuse list and the resets are
-described in the specification (doc/plan.rst). This document gives what is seen at the ports and registers.
+described in the specification. This document gives what is seen at the ports and registers.
 
 Ports
 -----
@@ -246,7 +246,8 @@ mode. All inputs are driven by ``BUFx4_ASAP7_75t_L`` and all outputs drive 5 fF.
      - east, beside the north row
      - 2.0 ns in, 2.0 ns out
 
-The budgets of the scan ports, and those of all ports in mode ``shift``, are set by the constraints of each mode.
+The scan ports are static in functional mode. In mode ``shift`` the ports are timed against the 10 ns clocks by
+the constraints of that mode.
 
 Handshakes
 ----------
@@ -282,7 +283,8 @@ it. All ports are on clk_core. Cycle numbers count from a slot's value on ``ring
    * - ``rst_core_n``
      - in
      - 1
-     - Synchronous reset from the top's synchronizer. It clears the valid bits only.
+     - Synchronous reset from the top's synchronizer. It clears the valid bits and the skid buffer's pointers.
+       Data registers have no reset.
    * - ``scan_en``
      - in
      - 1
@@ -303,9 +305,8 @@ it. All ports are on clk_core. Cycle numbers count from a slot's value on ``ring
    * - ``ring_out_*``
      - out
      - as ``ring_in_*``
-     - The slot after both adders, from the registers of adder 1's last stage and the tag pipeline, valid in
-       cycle t + 9. ``ring_out_flags`` is the OR of the carried flags and adder 1's flags, one gate after
-       their registers.
+     - The slot after both adders, straight from the registers of adder 1's last stage and the tag pipeline,
+       valid in cycle t + 9. ``ring_out_flags`` holds the carried flags ORed with those of both adders.
    * - ``inject_ctl``
      - in
      - 1
@@ -374,8 +375,7 @@ live on the clk_core side and are reached through a request and acknowledge hand
      - ERR
      - RW1C
      - 0
-     - Bits 5:0, one sticky bit for each error code. Writing 1 clears a bit. A misuse in the same cycle as the
-       clearing write sets its bit.
+     - Bits 5:0, one sticky bit for each error code. Writing 1 clears a bit.
    * - 0x00C
      - ERR_TAG
      - RO
@@ -419,12 +419,14 @@ row says otherwise. The bounds include one extra cycle at each synchronizer for 
    * - Access
      - Bound
    * - ID, CTRL, unmapped address
-     - 2 cycles (no wait state). 3 cycles if the setup phase falls in the two cycles after ``rst_apb_n``
-       rises.
+     - 2 cycles (no wait state)
    * - Core register, core out of reset
      - 10 cycles (at most 8 wait states)
    * - Core register refused because the core is seen in reset
-     - 2 cycles with ``apb_pslverr``, 3 cycles in the two cycles after ``rst_apb_n`` rises
+     - 2 cycles with ``apb_pslverr``
+   * - Any access whose setup phase falls in the first two pclk cycles after ``rst_apb_n`` rises
+     - The APB side is still in reset, and ``apb_pready`` stays low until it has left reset. This adds at
+       most 2 wait states to the bounds above.
    * - CTRL write to the core's copy
      - 10 cycles (50 ns) from the edge that completes the write until the core holds the written value.
        ``op_ready`` and ``seed_ready`` follow one clk_core cycle later.
@@ -490,11 +492,18 @@ the order is free, the testbench must accept either.
        link or later.
    * - Beat linked while its tag's last queued beat is taken
      - The queue's head is updated one cycle after the take, so the new beat becomes the head. No beat is lost.
-   * - Beat linked in the cycle in which its tag's slot is decided
-     - The slot continues with that beat (or with the queue's head, if the queue holds beats), and the tag does
+   * - Beat linked in the cycle of its tag's slot decision or in the cycle before
+     - The slot continues with that beat (or with the queue's head, if earlier beats wait), and the tag does
        not park.
    * - Beat linked in the cycle after its tag parked
-     - The tag becomes ready once and is taken from the ready list.
+     - The tag becomes ready once. Its take reads the parked sum through the park bypass.
+   * - Tree slot and an ordered continuation, for one slot
+     - The tree slot is taken. The ordered reduction parks and, if a beat waits for it, becomes ready again.
+   * - Finishing add and a scheduled beat or combine, for one slot
+     - The scheduled beat or combine is taken. Finishing adds use only slots whose scheduled work is missing.
+   * - Tree first beat and a full leftover store
+     - The beat is accepted and waits in the beat buffer until the store can take its need. The operand port
+       stops only when the list of tree reductions waiting to start fills.
    * - Seed or first beat for a tag in the cycle after its result's transfer
      - Accepted as a new reduction.
    * - Seed or first beat for a tag in the same cycle as its result's transfer
@@ -538,7 +547,7 @@ the order is free, the testbench must accept either.
      - ``apb_pready`` is 0 and the access is abandoned. An ERR clear whose request had reached the core may still
        take effect.
    * - APB access in the first pclk cycle after an APB reset
-     - Served, with one extra cycle (see the access times)
+     - Served, with at most 2 added wait states (see the access times)
    * - Beat or seed offered in the first cycle after a core reset
      - Waits while ``op_ready`` or ``seed_ready`` is 0, then is accepted normally
 

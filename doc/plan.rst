@@ -10,7 +10,7 @@ tree over the beats (tree mode).
 The block is built in ASAP7 for 800 MHz at the slow corner as two levels. The hardened tile ``vred_tile`` holds two
 adders and is placed eight times. The top ``vred`` holds the 18 SRAMs, the slot scheduler, the ports, the APB
 registers and the pass-through register of the load-return bus. The ports and registers are specified in the
-interface document (doc/interface.rst).
+interface specification.
 
 Units
 -----
@@ -36,7 +36,7 @@ Units
        ``vred_sched_tree``) with the tree schedule, level buffers and leftover store
    * - ``u_park_ram_a``, ``u_park_ram_b``
      - ``vred_sram_128x64``
-     - Park SRAM A (partial sum, seed or finished result) and park SRAM B (null bit and flags), one word per tag
+     - Park SRAM A (partial sum, seed or finished result) and park SRAM B (flags), one word per tag
    * - ``u_feed0`` to ``u_feed7``
      - ``vred_feed``
      - One per tile: a tap of the decision line, 2 x 128 mask flops, the read of the tile's two lanes, the
@@ -69,25 +69,25 @@ behind ``vred_sync``.
 Arithmetic
 ----------
 
-Every add is binary64 with round to nearest even. Subnormal inputs and outputs are kept, and a NaN result is
-always the canonical quiet NaN 0x7FF8000000000000. NV is raised for inf - inf and for a signaling NaN operand. OF
-comes with NX on overflow, and NX is raised for any inexact result. An add cannot raise DZ or produce a tiny
-inexact result, so DZ and UF stay 0 in practice. The flags of a reduction are the OR over all its adds.
+Every add is binary64 with round to nearest even. Subnormal inputs and outputs are kept, and a NaN result is always
+the canonical quiet NaN 0x7FF8000000000000. NV is raised for inf - inf and for a signaling NaN operand. OF comes
+with NX on overflow, and NX is raised for any inexact result. An add cannot raise DZ or produce a tiny inexact
+result, and DZ and UF stay 0 in practice. The flags of a reduction are the OR over all its adds.
 
 A masked element is a null operand. An add with one null operand returns the other operand unchanged, bit for
 bit and without flags, even when that operand is a signaling NaN. Two nulls give a null. A reduction whose
 elements are all masked returns its seed unchanged with flags 0.
 
-The C model in model/ defines the results bit-exactly in both modes. Operand order inside one add does not
+The project's C model defines the results bit-exactly in both modes. Operand order inside one add does not
 change the result, since addition is commutative and NaN results are canonical.
 
 The ring
 --------
 
 The 16 adders form a ring through the eight tiles. Each tile passes a value through its hop register (1 cycle),
-adder 0 (4 cycles) and adder 1 (4 cycles), so a lap of the ring takes 8 x 9 = 72 cycles and the ring holds 72
-slots. The hop register takes the previous tile's last adder register directly, so each hop is flop to flop with
-no logic between.
+adder 0 (4 cycles) and adder 1 (4 cycles). A lap of the ring takes 8 x 9 = 72 cycles, and the ring holds 72 slots.
+The hop register takes the previous tile's last adder register directly, and each hop is flop to flop with no logic
+between.
 
 The head of the ring is the output of tile 7. A slot is at the head in cycle t when its value is on tile 7's ring
 output. In that cycle the value goes to tile 0's hop register and to the scheduler's capture register. The
@@ -148,9 +148,8 @@ order:
        reduction whose seed is present. This saves the cycle through the ready list.
 
 A slot that is free after these steps stays empty. A reduction is ready when its seed is present and a beat is
-queued for it while it holds no slot. Ready reductions are served in the order in which they became ready. When
-several become ready in one cycle, the order is: a reduction moved out of its slot by the tree schedule, then the
-reduction of the beat linked in that cycle, then the reduction of the seed written in that cycle.
+queued for it while it holds no slot. Ready reductions are served in the order in which they became ready. The order
+among reductions that become ready in the same cycle is free.
 
 A reduction that is taken gets its partial sum from park SRAM A (its seed, if it has not started) and, if it has
 started, its flags from park SRAM B. Tile 0 then adds its next beat.
@@ -165,8 +164,8 @@ When more than one of them matches the tag, the newest is used. A take decided f
 reads the SRAM after the write has landed. A reduction is therefore not resumed with a stale sum.
 
 A seed is written to park SRAM A in the first cycle in which the write port is free (see below). Its reduction is
-made ready in the cycle of that write decision, so its first read is issued no earlier than the cycle after the
-write and returns the seed from the SRAM.
+made ready in the cycle of that write decision. Its first read is therefore issued no earlier than the cycle after
+the write and returns the seed from the SRAM.
 
 Park write port
 ~~~~~~~~~~~~~~~
@@ -187,19 +186,19 @@ of these concern one tag in one cycle or in adjacent cycles, the outcome is as f
 
    * - Case
      - Outcome
-   * - A beat is linked in the cycle in which its tag's slot is decided, and the tag's queue is empty
-     - The beat goes straight into the slot, which continues. The tag does not park.
-   * - A beat is linked in the cycle in which its tag's slot is decided, and the tag's queue holds beats
-     - The slot takes the queue's head. The new beat joins the tail.
+   * - A beat is linked in the cycle of its tag's slot decision or in the cycle before
+     - The decision sees the beat, and the slot continues with it (or with the queue's head if earlier beats
+       wait) instead of parking the tag.
    * - A beat is linked in the cycle in which the tag's last queued beat is taken, or in the cycle after
      - The queue's head is updated one cycle after the take, after that link has landed, so the new beat
        becomes the head and is not lost.
    * - A beat is linked in the cycle after its tag parked
-     - The tag no longer holds a slot, so the beat makes it ready once. It is taken from the ready list.
+     - The tag no longer holds a slot, and the beat makes it ready once. The take reads the parked sum through
+       the park bypass.
    * - A beat is linked while the tag waits in the ready list or holds a slot
      - The beat joins the tag's queue and does not make the tag ready again.
    * - A seed is written in the cycle in which the first beat of its tag is linked
-     - The seed write makes the tag ready. The link alone does not, so the tag is ready once.
+     - The seed write makes the tag ready and the link alone does not. The tag is ready once.
    * - A first beat is linked before its seed
      - The beat waits in the queue. The seed write makes the tag ready.
 
@@ -237,7 +236,8 @@ Feeder 0 pushes them in place of lanes 0 and 1, with the null bits as masks, and
 Skid credit loop
 ~~~~~~~~~~~~~~~~
 
-A skid entry is freed when adder 0 takes it. Counted from the decision at the feeder, the credit loop is:
+A skid entry is freed when adder 0 takes it, and the feeder spends a credit when it pushes. Counted from the
+decision at the feeder, the credit loop is:
 
 .. list-table::
    :header-rows: 1
@@ -258,8 +258,10 @@ A skid entry is freed when adder 0 takes it. Counted from the decision at the fe
    * - d + 5
      - The feeder's count holds the returned credit for the next decision
 
-The loop is 5 cycles, so 5 entries sustain one pair per cycle, and the smallest accepted depth of 6 leaves one entry
-of margin. Pushes are tied to valid slots and arrive one cycle before the pop, so the buffer does not run empty. An
+From the push the loop is 3 cycles, and from the decision 5, within the 6 cycles of the architecture plan. A
+credit count of 3 per feeder sustains the ordered workload at one pair per cycle, and a count of 2 does not (the
+feeder's assertion fires). Pushes are tied to valid slots and arrive one cycle before the pop, so the buffer does
+not run empty. Each feeder counts 12 credits, one for each entry of the skid buffer. An
 empty skid buffer at a valid slot, a check tag that differs from the slot's tag, and a push into a full buffer are
 design errors, caught by assertions in the tile.
 
@@ -291,14 +293,15 @@ Schedule
 ~~~~~~~~
 
 The tree schedule follows the level-interleaved schedule of the scalable reduction paper, section 2.4, with the ring
-as the adder pipeline. The loop is the lap of 72 cycles plus 5: a value captured at the head in cycle h can be an
-operand of the slot at the head in cycle h + 5. A counter that counts the slots passing the head runs freely from
-reset and is not restarted. A beat slot is scheduled when the count is even. A combine slot for level i is scheduled
-when the count equals 2^i - 1 modulo 2^(i+1), for levels 1 to 12. The two cases cannot meet in one count. A beat
-slot injects a null ring value, and after its lap the head captures the beat sum into level 1. A combine slot adds
-two values of level i and the head captures the sum into level i+1. A tree reduction of n beats uses 2n slots: n
-beat slots, n less the number of set bits of n combines, and one finishing add for each set bit, the last of which
-adds the seed. One beat every two cycles therefore uses every slot and leaves no slack.
+as the adder pipeline. The loop is the lap of 72 cycles plus 5: a value captured at the head in cycle h can be a
+combine operand of the slot at the head in cycle h + 5, and through the leftover store a finishing operand of the
+slot at the head in cycle h + 8. A counter that counts the slots passing the head runs freely from reset and is not
+restarted. A beat slot is scheduled when the count is even. A combine slot for level i is scheduled when the count
+equals 2^i - 1 modulo 2^(i+1), for levels 1 to 12. The two cases cannot meet in one count. A beat slot injects a
+null ring value, and after its lap the head captures the beat sum into level 1. A combine slot adds two values of
+level i and the head captures the sum into level i+1. A tree reduction of n beats uses 2n slots: n beat slots, n
+less the number of set bits of n combines, and one finishing add for each set bit, the last of which adds the seed.
+One beat every two cycles therefore uses every slot and leaves no slack.
 
 Level buffers
 ~~~~~~~~~~~~~
@@ -306,7 +309,7 @@ Level buffers
 Each level holds up to three entries for the reduction that is streaming, which the scalable reduction paper,
 section 2.5, proves enough for one stream under this schedule. The cycle model finds no more than three with many
 reductions back to back. Each level and leftover entry holds the value, a null
-bit, the five flags and the tag, so flags raised in beat and combine slots reach the result.
+bit, the five flags and the tag. Flags raised in beat and combine slots thereby reach the result.
 
 Leftover store
 ~~~~~~~~~~~~~~
@@ -321,10 +324,12 @@ belong to one reduction.
 Leftovers go to the leftover store, which all tree reductions share and whose entries are tagged by reduction and
 level. Back-to-back short reductions leave many leftovers at once, because each one finishes while the next one
 streams. Without a limit the store grows with every change of reduction length (56 entries in random sequences of
-the project's cycle model), so the start of a new tree reduction is held while the store could overflow.
+the project's cycle model). The start of a new tree reduction is therefore held while the store could overflow.
 
-The store holds 56 entries. In the cycle model at the real loop delay, 50 entries are the fewest that never hold the
-runs of the tree figure, and 56 leave a margin. A count of committed entries guards the store:
+The store holds 50 entries, the fewest with which the cycle model, run at the slower of the two loops (72 + 8),
+never holds one long reduction or reductions of 1 to 9 beats cycling. The size follows from the reservations below,
+not from the occupancy, which stays at 26 entries or fewer in the model. A count of committed entries guards the
+store:
 
 - The first beat of a tree reduction may take a beat slot only if the committed count plus its need fits in the
   store. The need is the number of set bits of n if the reduction's last beat has been accepted, and 12 (the most
@@ -333,10 +338,10 @@ runs of the tree figure, and 56 leave a margin. A count of committed entries gua
   of n.
 - Each finishing add drops the count by one.
 
-The store's occupancy is at most the committed count, so the store cannot overflow. A held first beat has already
+The store's occupancy is at most the committed count, and the store cannot overflow. A held first beat has already
 been accepted into the beat buffer and waits there, and the beat slots that it leaves go to finishing adds and
-ordered work. The operand port holds only when the scheduler's list of tree reductions waiting to start, which has 8
-entries, is full.
+ordered work. The operand port holds only when the scheduler's list of tree reductions waiting to start fills (see
+the port bounds).
 
 Finishing
 ~~~~~~~~~
@@ -344,10 +349,12 @@ Finishing
 A tree reduction finishes in the slots that the schedule leaves unused, by these rules:
 
 - The leftovers of one reduction are added lowest level first. The seed is added last.
-- Of several finishing reductions, the oldest goes first.
+- Of several finishing reductions, the oldest goes first. A list of 50 entries holds the started tree reductions in
+  start order, each with the store entry of its accumulated value, and the oldest one that can take its next add is
+  chosen. A reduction that becomes ready just after a younger one was chosen waits for one choice at most.
 - Tree reductions start in intake order.
 - A tree slot (beat, combine or finishing) takes a slot before an ordered continuation. The ordered reduction then
-  parks and becomes ready again.
+  parks and, if a beat waits for it, becomes ready again.
 - Ordered reductions use the slots that tree work leaves free.
 
 A combine slot, and a finishing slot that adds a leftover, inject a null ring value and carry their two operands on
@@ -372,7 +379,7 @@ row discriminators in the streaming reduction thesis, section 3.3.
 
 A reduction has one seed and one or more beats. The seed must be offered no later than the first beat, in the
 same cycle at the latest. A first beat transferred before its seed waits in the beat buffer until the seed arrives.
-This is not recorded as misuse, but it can fill the beat buffer and stop the intake, so sources must not rely on it.
+This is not recorded as misuse, but it can fill the beat buffer and stop the intake. Sources must not rely on it.
 Beats of different tags interleave freely, and the beats of one tag are summed in transfer order. At most one tree
 reduction is open at the intake at a time, from its first beat's transfer to its last beat's transfer, while
 ordered reductions interleave freely with it.
@@ -385,7 +392,7 @@ Misuse
 
 Misuse is recorded in the error register, the offending item is dropped, and other tags are unaffected. A dropped
 item completes its transfer as a legal one would. Its beat buffer entry is returned. The error codes are listed in
-the interface document.
+the interface specification.
 
 .. list-table::
    :header-rows: 1
@@ -445,7 +452,7 @@ reset without an error. The testbench holds the reset for at least 4 cycles.
 
 After the release the core asks the APB side for a fresh copy of CTRL and keeps ``op_ready`` and ``seed_ready``
 low until it arrives. A beat or seed offered in the first cycle after the release waits and is then accepted
-normally. The bounds are in the interface document.
+normally. The bounds are given in the interface specification, section Access times.
 
 APB reset alone
 ~~~~~~~~~~~~~~~
@@ -456,7 +463,10 @@ take effect. The core keeps running with its copy of CTRL, since an APB-only res
 the core registers keep counting. Software that wants the core to follow the reset value of CTRL must write it
 again.
 
-The minimum length is 2 pclk cycles. An access may start in the first pclk cycle after the release.
+The minimum length is 2 pclk cycles. The APB side leaves reset two pclk cycles after ``rst_apb_n`` rises, when its
+synchronizer releases. An access may start in the first pclk cycle after the release. Since no port completes a
+transfer while the logic behind it is in reset, ``apb_pready`` holds such an access until the APB side has left
+reset.
 
 Both resets
 ~~~~~~~~~~~
@@ -506,36 +516,42 @@ then reaches the decision for its slot. The ring takes one beat of a lone reduct
 Throughput and latency figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The testbench prints these figures as ``FIGURE name value`` lines.
+The testbench prints these figures as ``FIGURE name value`` lines. The last column gives the latest run of the
+testbench on the RTL as of 01:21 UTC, in a two-state simulation.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 52 20
+   :widths: 24 46 14 16
 
    * - Figure
      - Measurement
      - Target
+     - First run
    * - ``ordered_beats_per_cycle``
      - Beats transferred per cycle over a window after warm-up in which 72 or more ordered reductions stay in
        flight, offered round robin, with the result port always ready
      - at least 1.0
+     - 1.000
    * - ``tree_beats_per_cycle``
      - Beats transferred per cycle after warm-up in each tree run (one long reduction, and back-to-back
        reductions of 1 to 9 beats). The smallest measurement is printed.
      - at least 0.5
+     - 0.500
    * - ``lone_cycles_per_beat``
      - For lone ordered reductions of n1 and n2 beats with all beats offered back to back, the difference of
        their result times (each from its first beat's transfer) divided by n2 - n1
      - at most 72
+     - 72.00
    * - ``lone_latency_excess_cycles``
      - Over lone ordered reductions of 1, 2 and 3 beats, the largest ``res_valid`` cycle minus the first beat's
        transfer cycle minus 72n
      - at most 8
+     - 7
 
-The cycle model of the tree schedule, with 56 store entries, gives 0.5 beat per cycle without a hold for one long
-reduction and for reductions of 1 to 9 beats cycling, which are the runs of ``tree_beats_per_cycle``. Long runs of
-one short length are slowed by the store's hold and give correct results: 0.41 beat per cycle for 3-beat
-reductions, 0.48 for 5-beat reductions, and 0.39 for twenty 5-beat reductions followed by forty 3-beat ones.
+The cycle model of the tree schedule, with 50 store entries, gives 0.5 beat per cycle without a hold for one long
+reduction and for reductions of 1 to 9 beats cycling, which are the runs of ``tree_beats_per_cycle``. Other
+sequences are slowed by the store's hold and give correct results: 0.48 beat per cycle for random lengths of 1 to 9
+beats, and 0.33 for twenty 5-beat reductions followed by forty 3-beat ones.
 
 Port bounds
 -----------
@@ -544,8 +560,12 @@ Operand port
 ~~~~~~~~~~~~
 
 ``op_ready`` is 1 when the beat buffer has a free entry, CTRL.ENABLE is set in the core's copy, the copy is valid,
-the core is out of reset, and the scheduler's list of tree reductions waiting to start is not full. It comes from a
-flop and does not depend on ``op_valid``. A beat that is dropped as misuse returns its entry one cycle later.
+the core is out of reset, and the scheduler does not hold new tree reductions. It comes from a flop and does not
+depend on ``op_valid``. The scheduler's list of tree
+reductions waiting to start has 16 entries, and it holds when 13 are taken, since up to three more first beats can
+still arrive. The hold leaves the port open while a tree reduction is open at the intake, because the scheduler may
+need that reduction's later beats before it can drop the hold, and it closes the port from the cycle after a beat
+that could close the open reduction. A beat that is dropped as misuse returns its entry one cycle later.
 
 Seed port
 ~~~~~~~~~
@@ -565,6 +585,57 @@ When the result FIFO has room, a finished result is pushed in the cycle after it
 ``res_valid`` rises one cycle later if no earlier result waits. One result leaves per cycle while ``res_ready`` is
 1. A result that meets a full FIFO is parked as done, which costs one write of the park write port ahead of the
 seeds, and is drained on the first free slot after the FIFO has room again.
+
+Testbench runs
+--------------
+
+The self-checking testbench compares every result with the vectors that the C model writes, matches results by
+tag, and checks the port rules with protocol monitors. A run is chosen with ``+test=NAME``. ``+monitors=0`` turns
+the monitors off for the misuse run, ``+cases=DIR`` names the vector folder and ``+seed=N`` the random seed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Contents
+   * - ``special``
+     - Ordered reductions of 1 to 6 beats with special operands and masks, including all-masked beats, exact
+       cancellations of both signs and near-path subtractions
+   * - ``workload``
+     - 96 ordered reductions in flight round robin (``ordered_beats_per_cycle``), then ordered and tree
+       reductions mixed, a quarter of them trees
+   * - ``tree_long``
+     - Tree reductions of 300, 4,096 and 4,097 beats, measured from beat 512 so that the filling of the beat
+       buffer does not count
+   * - ``tree_short``
+     - Back-to-back tree reductions (3+3, 3+1, 5+3, 3+3+64, twenty of 5 beats and forty of 3), runs of one short
+       length, 30 reductions of random length from 1 to 40 beats, bursts of 1- and 2-beat reductions, and 20
+       rounds of 1 to 9 beats cycling, measured from round 8 (``tree_beats_per_cycle``)
+   * - ``lone``
+     - Lone ordered reductions (``lone_latency_excess_cycles``, ``lone_cycles_per_beat``), one beat late by 1 to
+       3 cycles around the lap, seed and first beat in consecutive cycles and together, 73 and 74 reductions
+       round robin
+   * - ``backpressure``
+     - 80 ordered reductions in flight with ``res_ready`` low for 40 and for 400 cycles, then ready in 40% of
+       the cycles, and all 128 tags busy with their results held for 300 cycles
+   * - ``seed``
+     - Seeds 100, 2 and 1 cycles before the first beat, with it, and 1, 5 and 20 cycles after it, beats of one
+       tag around its dequeue and its park, more than 128 beats through the buffer and 1-beat reductions into
+       reused entries
+   * - ``reset_core``
+     - Core reset in mid-traffic (96 reductions in flight, and among back-to-back trees), items offered during
+       it and in the first cycle after it, APB accesses during it and a core-register read pending when it
+       starts, CTRL written before it
+   * - ``reset_apb``
+     - APB reset in mid-traffic and across an access, the core's copy of CTRL through it
+   * - ``apb``
+     - Register map, ``ENABLE``, counters, 74 reductions round robin that must park
+   * - ``misuse``
+     - Each misuse of the list on every tag that it can occur on, with legal traffic between, two misuses in
+       one cycle, clearing ERR and the first capture in ERR_TAG
+
+The runs together cover 98.3% of the lines and 98.4% of the branches of the RTL as of 00:30 UTC.
 
 Clocks and test
 ---------------
@@ -599,9 +670,12 @@ limited to one period of their clock without a hold check. The reset gates of ``
 ``rst_apb_n``, each including the port's output delay.
 
 The four stage registers of each adder, each skid entry and each stage of the delay line are clock-gated by their
-valid bit or write enable through ``vred_clock_gate``. The tag pipeline is not gated.
+valid bit or write enable through ``vred_clock_gate``. The tag pipeline is not gated. In the scheduler each stored
+entry of the leftover store, the level buffers, the per-tag beat counts, the queue pointers, the slot table, the
+ready list and the seed queue has its own clock gate, enabled by that entry's write enable (802 gates), in place of
+a hold multiplexer on every bit.
 
-The design is full scan. The scan enable is also the test enable of the clock gates, so ``scan_en`` must be 0 in
+The design is full scan. The scan enable is also the test enable of the clock gates, and ``scan_en`` must be 0 in
 functional use. ``scan_mode`` passes the raw reset ports around the synchronizers. There are 40 chains. Chain 4k+j
 (j = 0 to 3) is chain j of tile k, chains 32 to 38 are the top's clk_core chains and chain 39 is its pclk chain.
 Chains stay within one clock domain, so no lockup latch is needed.
@@ -623,7 +697,7 @@ row) and drops into the band at each column.
 
 The load-return bus enters on the south edge and leaves on the north edge in a corridor centred on the spine
 between tile columns 1 and 2. Bit i of ``ld_in`` sits directly below bit i of ``ld_out``. Its 577 pins on M7 at a
-pitch of 64 nm take 36.9 um, so the corridor is about 50 um wide and covers the spine and the adjacent tile edges.
+pitch of 64 nm take 36.9 um. The corridor is about 50 um wide and covers the spine and the adjacent tile edges.
 The pass-through flops sit in the band at the spine. The intake bus on M6 and the load-return bus on M7 cross there.
 
 The operand pins are on the west edge, the data of elements 0 to 7 beside the south row, that of elements 8 to 15
@@ -635,57 +709,79 @@ on the south or north edge beside that tile, clear of the load-return corridor.
 Sizes and margins
 ~~~~~~~~~~~~~~~~~
 
-The figures below are planned. The tile outline is an estimate until the tile's first full synthesis, and the top's
-outline follows from it and from the top's cell area. The floorplan scripts find every position from the tile and
-SRAM masters and the core box, so a new tile size changes only the outline.
+The tile's outline follows from its synthesized cell area, and the top's from the tile's outline and the top's own
+cell area. Both count every flop as its scan flop (``SDFHx1`` in place of ``DFFHQNx1``).
+
+The tile's core holds its cell area at 60% utilization. It is square, with the width on the 0.432 um grid common to
+the sites and the M4 and M5 tracks and the height in whole rows of 0.27 um, and a margin of 1.08 um surrounds it.
+
+The band must hold the SRAMs upright (33.6 um with a halo of 1.08 um above and below, 35.76 um) and, in its rows,
+the feeders, the intake's write pipeline and the pass-through flops. The rows between each tile's facing SRAM pair
+give 64.96 um of width between halos at the measured tile width, or 2,315 um2 beside the SRAMs. The eight feeders
+alone need about 2,970 um2 with scan flops, so the band needs full-width rows above and below the SRAMs as well:
+12.84 um in all, about 3,160 um2 over the tile array. The least band is therefore 48.6 um. This departs from the
+architecture plan's band of about 38 um, which assumed that the feeder logic fits between the SRAM pairs.
+
+The top's free area is its core less the tiles and the SRAMs, each with its halo, and it holds the top's own cells
+at 54%. With A the top's cell area, the core area is:
+
+- A / 0.54 for the free area,
+- 2 (H + 1.08) (4 W + 3 x 4.32 + 2 x 2.16) for the tile rows with their halos, where W x H is the tile outline,
+- 18 x (8.36 + 2 x 1.08) x (33.6 + 2 x 1.08) = 6,771 um2 for the SRAMs with their halos.
+
+For 2:1 the core height is the square root of half the core area, in whole rows, and the band is that height less
+two tile heights, but not less than the least band. The width is the core area over the height, on the 0.432 um
+grid. The tile's figures and the top's cell area below are measured. The top's outline figures are planned until RTL
+freeze. They come from the synthesis of
+the RTL as of 02:03 UTC, with the scheduler's clock gates and its store of 50 entries.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 22 52
+   :widths: 26 24 50
 
    * - Item
      - Value
      - Derivation
    * - Tile outline
-     - 64.8 x 63.18 um (planned)
-     - Standard-cell area after the scan swap divided by 0.60, made square, plus a margin of 1.08 um on each
-       side, with the width on the 0.432 um grid and the height on the 0.27 um rows
+     - 58.320 x 58.320 um
+     - 10,230 cells of 1,889.4 um2 at ``SKID_DEPTH`` = 12, 60% of a core of 56.160 x 56.160 um. The routed
+       tile reaches 65.8%.
+   * - Top cell area A
+     - 16,428 um2
+     - 88,012 cells, every flop counted as a scan flop
+   * - Top free area
+     - 30,422 um2 (planned)
+     - A / 0.54
+   * - Core
+     - 365.904 x 183.060 um (planned)
+     - Free area, 29,767 um2 of tile rows and 6,771 um2 of SRAMs, 2.00:1
    * - Band height
-     - 37.8 um (planned)
-     - SRAM height 33.6 um plus at least 1.08 um of halo on each side (35.76 um), in whole rows. The SRAMs
-       stand 2.16 um above the south row and 2.04 um below the north row.
+     - 66.42 um (planned)
+     - 183.06 um less two tile heights, above the least band of 48.6 um
+   * - Die
+     - 370.224 x 187.380 um (planned)
+     - Core plus 2.16 um on each side
    * - Channel between tile columns
-     - 4.32 um (planned)
-     - Room for the ring wires, on the 0.432 um grid common to the sites and the M4 and M5 tracks. The
-       specification's limit is 10 um. No rows are left in the channels.
-   * - Feeder gap
-     - 14.60 um, 12.44 um beside the spine (planned)
-     - Half of what remains of the tile width after four SRAM widths (33.44 um) and 2.16 um between the
-       column's two pairs. Columns 1 and 2 pack their SRAMs 4.32 um away from the spine.
-   * - Pass-through room in the band
-     - 12.96 um (planned)
-     - The channel at the spine plus 4.32 um from each of columns 1 and 2, for the 577 pass-through flops
+     - 4.32 um
+     - Room for the ring wires, on the 0.432 um grid. The specification's limit is 10 um. No rows are left in the
+       channels.
    * - East end
-     - 10.8 um (planned)
+     - 10.8 um
      - Seed, result and APB logic beside their pins
    * - West end
-     - 35.64 um (planned)
-     - The rest of the width. It must be at least two SRAM widths plus 10 um (26.72 um) for the park SRAMs and
-       the scheduler.
-   * - Top core height
-     - 164.16 um (planned)
-     - Two tile heights and the band
-   * - Top free area
-     - 9,833 um2 (planned)
-     - The core less the tiles, the SRAMs, their halos and the channels, as measured by the placer at the
-       planned outline. Each um of core width adds 164.16 um2, all of it in the west end.
-   * - Top core width
-     - 318.60 um (planned)
-     - W = 318.60 + (A / 0.54 - 9,833) / 164.16 um, where A is the top's standard-cell area with scan flops.
-       The planned outline holds A = 5,310 um2 at 54%. A = 6,170 um2 gives 328.3 um and exactly 2:1.
-   * - Top outline
-     - 322.92 x 168.48 um (planned)
-     - Core plus 2.16 um on each side. The core is 1.94:1.
+     - 108.9 um (planned)
+     - The rest of the width, at least two SRAM widths plus 10 um (26.72 um) for the park SRAMs
+   * - Feeder gap
+     - 11.36 um, 9.20 um beside the spine
+     - Half of what remains of the tile width after four SRAM widths (33.44 um) and 2.16 um between the
+       column's two pairs. Columns 1 and 2 pack their SRAMs 4.32 um away from the spine.
+
+The placed top uses 54.2% of its free rows with the synthesized cells and 62.8% with the buffers and tie cells that
+the flow adds.
+
+In the band the SRAMs stand in the middle, and the rows above and below them take the feeders' remaining logic,
+the intake's write pipeline and, above the south row at the spine, the 577 pass-through flops in 26 bit-ordered
+columns of 23 rows under their pins.
 
 Utilization of the top is its standard-cell area over this free area. The utilization reported at sign-off counts
 the macros and is a different figure.
@@ -695,22 +791,28 @@ Register slices
 
 The adder stage registers, skid buffers and hop registers of the tile, and the pass-through flops of the top, are
 placed by the slice placement script in bit-ordered columns, with the logic placed around them. In the routed
-database 95% of them must lie within 1 um of their scripted sites.
+database 95% of them must lie within 1 um of their scripted sites. The top also places the 1,024 data flops of the
+intake register at the west edge, each in the row of its ``op_data`` pin, to avoid the long input paths that the
+placer otherwise makes by drawing them toward the far columns. For the same reason the reset gates of ``op_ready``,
+``seed_ready``, ``res_valid`` and ``apb_pready`` stand with their flops beside their pins.
 
 Power
 -----
 
-The tile's grid has M1 and M2 rails under the rows and M5 straps 0.12 um wide at a pitch of 5.4 um. The grid ends on
-M5, and the M5 straps are the tile's supply pins, so M6 and M7 over the tiles stay free for the top's signals. The
-top repeats the rails and M5 straps in its own area and adds a mesh on M8 (1.0 um wide) and M9 (1.6 um wide),
-both at a pitch of 10.8 um, with via stacks from M5 to M8 that leave M6 and M7 free. The mesh drops onto the tiles'
-M5 straps and onto M5 straps at a pitch of 1.92 um over each SRAM's M4 supply bars. The M9 straps are the block's
-supply pins.
+The tile's grid has M1 and M2 rails under the rows and M5 straps 0.12 um wide, a VDD and VSS pair every 5.4 um. The
+grid ends on M5, and the M5 straps are the tile's supply pins, so M6 and M7 over the tiles stay free for the top's
+signals. The top has the same rails, M5 straps at a pitch of 2.7 um in its own area, and a mesh on M8 (1.6 um straps
+every 5.4 um for each net) and M9 (2.0 um straps every 6.48 um for each net), the widest the rules allow. Via stacks
+from M5 to M8 leave M6 and M7 free. The mesh drops onto the tiles' M5 straps and onto M5 straps at a pitch of 1.92
+um over each SRAM's M4 supply bars. The M9 straps are the block's supply pins. The analysis takes the supply from
+pads of 16 um every 50 um on each rail, with the VDD and VSS pads offset by 25 um (planned, until the chip's bump
+map is known).
 
 The static IR drop limit of 3% per rail is shared between the levels, whose drops add: 1% in the tile and 2% at the
-top. The top's analysis counts 4 mW for each SRAM (72 mW for the 18). The SRAM's power view is typical only, so
-these figures are estimates. The platform gives M8 and M9 no resistance, so the flow sets 8.4e-3 and 8.9e-3 ohm per
-square from the extraction rules before its drop analysis.
+top. The top's analysis counts 4 mW for each SRAM (72 mW for the 18). A first static analysis of the placed top at
+the slow corner, with 12 to 18 mW for each tile and no clock tree, gives a drop of 1.21% on VDD and 1.82% on VSS,
+within the top's 2%. The SRAM's power view is typical only, so these figures are estimates. The platform gives M8
+and M9 no resistance, and the flow sets their resistance from the extraction rules before its drop analysis.
 
 Tile port budgets
 -----------------
@@ -766,10 +868,10 @@ at every port, which is conservative.
 Size
 ----
 
-The first synthesis counts come from runs at the slow corner. The tile was synthesized flat at ``SKID_DEPTH`` = 8,
-with a second run that keeps ``vred_fpadd`` as a module for the per-unit counts. The tile's depth sweep comes from
-separate runs with the tile's constraints. The top was synthesized flat with the tiles and SRAMs as boxes, before
-the scheduler's tree mode was written, with a second run that keeps the units for their counts.
+The counts come from synthesis at the slow corner. The tile was synthesized flat at ``SKID_DEPTH`` = 12, with a
+second run that keeps ``vred_fpadd`` as a module for the per-unit counts. The top was synthesized flat with the
+tiles and SRAMs as boxes, first before the scheduler's tree mode was written, with a second run that keeps the
+units for their counts.
 
 .. list-table::
    :header-rows: 1
@@ -780,17 +882,19 @@ the scheduler's tree mode was written, with a second run that keeps the units fo
      - First synthesis (cells)
    * - ``vred_fpadd``, each of two per tile
      - 6,000
-     - 3,237 (527 registers)
-   * - Hop register, skid buffer, delay line, tag pipeline
+     - 3,292 (546 registers)
+   * - Hop register, skid buffer, delay line, tag pipeline, operand select
      - 4,500 at ``SKID_DEPTH`` = 8
-     - 3,075 at ``SKID_DEPTH`` = 8 (1,529 registers), about 200 for each further skid entry
+     - 3,648 at ``SKID_DEPTH`` = 12 (2,031 registers), about 165 cells for each skid entry
    * - ``vred_tile``
      - 16,500 to 20,000
-     - 9,167 flat at ``SKID_DEPTH`` = 8. Sweep: 8,351, 8,875, 9,035 and 9,348 at depths 6, 8, 10 and 12.
-   * - Scheduler (``vred_sched`` with ``vred_sched_ready``)
+     - 10,230 flat (3,122 registers), 9,569 at ``SKID_DEPTH`` = 8. 12,098 after routing with clock tree,
+       hold and repair buffers.
+   * - Scheduler (``vred_sched``, ``vred_sched_ready``, ``vred_sched_tree``)
      - 14,000 to 18,000, and 5,000 to 6,000 for the level buffers and leftover store
-     - 27,933 (6,458 registers) in ordered mode only. With tree mode about 77,000 (17,000 flops), of which the
-       tree engine takes 45,000.
+     - 27,933 (6,458 registers) in ordered mode only. With tree mode and a store of 50 entries 75,598 (17,229
+       registers), mostly storage. 50,923 with a clock gate on each stored entry, and 57,642 (18,150 registers) with
+       the oldest-first finishing order.
    * - Feeders, eight
      - 5,000 with the intake
      - 17,857 (2,268 each, 670 registers each, of which 256 are mask flops)
@@ -811,14 +915,16 @@ the scheduler's tree mode was written, with a second run that keeps the units fo
      - 1,154 (577 registers)
    * - ``vred`` own cells
      - 27,000 to 32,000
-     - 56,448 flat (16,728 registers, 8,408 um2, 9,627 um2 with scan flops)
+     - 56,448 flat before tree mode (16,728 registers). 107,629 with tree mode and a store of 50 entries
+       (28,241 registers, 17,790 um2 with scan flops). 88,012 with the scheduler's clock gates (28,427
+       registers, 16,428 um2 with scan flops, RTL as of 02:03 UTC).
    * - Whole block
      - 170,000 to 190,000
-     - not yet run with tree mode
+     - 169,852 (eight tiles and the top as of 02:03 UTC)
 
-``SKID_DEPTH`` is 12. The rule sets it within 6 to 12 to come nearest 20,000 cells per tile, and no depth in that
-range comes near, so the largest is taken. Throughput does not depend on it. The tile is about half the planned
-size, because each adder takes about 3,200 cells rather than 6,000 and each skid entry about 200 cells with its own
+``SKID_DEPTH`` is 12. The rule sets it within 6 to 12 to come nearest 20,000 cells per tile, and since no depth in
+that range comes near, the largest is taken. Throughput does not depend on it. The tile is about half the planned
+size, because each adder takes about 3,300 cells rather than 6,000 and each skid entry about 165 cells with its own
 clock gate in place of hold multiplexers. The top's own logic is about twice the plan, mostly in the scheduler's
 tables and the feeders' decision line and mask flops. The planned sizes are corrected to the counts, not padded or
 cut.
