@@ -1,0 +1,83 @@
+Runs
+====
+
+Every run that decided something, in order. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps
+of setup uncertainty, with ideal clocks up to placement. Hold is the worst hold slack of the same run (fast corner
+where the run was routed). Overflow is the global router's total. Cells exclude taps and fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 9 11 9 9 9 9 7 13 10
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - tile depth 8
+     - tile
+     - placed
+     - +58.8 ps
+     - 0
+     - +15.7 ps
+     - not run
+     - not run
+     - 9,936 cells
+     - tile_placement
+   * - tile depth 12
+     - tile
+     - routed
+     - +42.2 ps
+     - 0
+     - +13.2 ps
+     - 0
+     - 0 (router)
+     - 12,269 cells, 58.32 x 58.32 um
+     - tile_placement
+   * - top first placement
+     - top
+     - placed
+     - -199.3 ps
+     - -455.8 ps
+     - not read
+     - 1,620
+     - not run
+     - 107,713 cells synthesized
+     - top_placement
+   * - top, slices at the pins
+     - top
+     - placed
+     - -30.2 ps
+     - -712 ps
+     - +19.8 ps
+     - not run
+     - not run
+     - 107,713 cells synthesized
+     - top_placement
+   * - top, store of 50
+     - top
+     - placed
+     - -6.4 ps
+     - -75 ps
+     - +19.9 ps
+     - 972
+     - not run
+     - 107,629 cells synthesized, 377.57 x 190.62 um
+     - top_placement
+   * - top, clock-gated scheduler
+     - top
+     - placed
+     - +72.1 ps
+     - 0
+     - +19.9 ps
+     - 1,511
+     - not run
+     - 88,012 cells synthesized, 370.22 x 187.38 um
+     - top_placement
+
+Testbench and mutant runs are recorded in bench_and_mutants, and the first synthesis counts in first_synthesis.
