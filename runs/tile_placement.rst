@@ -54,6 +54,14 @@ inconclusive after 19 minutes. The RTL now reads the head entry through a one-ho
 no code reads past the array. The proofs of the synthesized, placed and routed netlists then passed in 17 s, 5 s
 and 40 s with unknown reference bits left free, so any x that appears later makes the proof fail.
 
+Checks seen to fail
+-------------------
+
+The floorplan check (``make check-floorplan-tile``) failed, as it must, on a placed database with one pin moved and
+260 slice flops shifted by 90 um (three misses), on one with a scan link cut (chain 3 broken, 583 flops off their
+chains) and on wiring placed on M6. The flow's own checks stopped the make on a constraint that names a port that
+does not exist, on a missing output delay, on an overlapping cell and on a disconnected supply pin.
+
 What was not checked
 --------------------
 
