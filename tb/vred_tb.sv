@@ -758,7 +758,7 @@ module vred_tb;
     endcase
   end
 
-  // main-thread helpers
+  // main-thread tasks
   task automatic settle();
     @(negedge clk_core);
   endtask
