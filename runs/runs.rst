@@ -39,6 +39,16 @@ where the run was routed). Overflow is the global router's total. Cells exclude 
      - 0 (router)
      - 12,269 cells, 58.32 x 58.32 um
      - tile_placement
+   * - tile sign-off
+     - tile
+     - routed, signed off in part
+     - +42.4 ps
+     - 0
+     - +13.2 ps
+     - 0
+     - 0
+     - 12,269 cells, 58.32 x 58.32 um
+     - tile_signoff
    * - top first placement
      - top
      - placed

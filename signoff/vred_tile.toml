@@ -3,7 +3,8 @@ design = "designs/vred_tile.json"
 
 [files]
 synth = "build/vred_tile/synth/synth.v"
-def = "build/vred_tile/place.def"
+def = "build/vred_tile/final.def"
+gds = "build/vred_tile/orfs/results/asap7/vred_tile/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -70,3 +71,8 @@ hold = { scan_en = 0 }
 ports = ["scan_en", "scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["feed_check"]
+reason = "the slot check bits of a skid entry feed only the tile's assertion that each entry meets its own slot, which synthesis leaves out"

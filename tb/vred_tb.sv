@@ -33,6 +33,14 @@ module vred_tb;
     forever #(period_ns / 2.0) clk_core = ~clk_core;
   end
 
+  // both resets fall just after time zero, so that their asynchronous clear acts before the first
+  // clock edge whatever state the flops start in
+  initial begin
+    #0.1;
+    rst_core_n = 0;
+    rst_apb_n = 0;
+  end
+
   // pclk starts off any multiple of the core period
   initial begin
     #1.7;
@@ -40,8 +48,8 @@ module vred_tb;
   end
 
   // ports
-  logic          rst_core_n = 0;
-  logic          rst_apb_n = 0;
+  logic          rst_core_n = 1;
+  logic          rst_apb_n = 1;
   logic          scan_en = 0;
   logic          scan_mode = 0;
   logic [39:0]   scan_in = '0;
