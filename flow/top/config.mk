@@ -13,6 +13,7 @@ export SDC_FILE = $(PROJECT)/constraints/vred.func.sdc
 export TOP_SDC_FILE = $(SDC_FILE)
 export ADDITIONAL_LEFS = $(TOP_TILE_LEF) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(TOP_TILE_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_GDS = $(TOP_TILE_GDS)
 export GDS_ALLOW_EMPTY = fakeregfile.*
 
 # libraries: LVT first, so flops of repair and clock buffers are LVT
@@ -26,7 +27,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_TILE_FAST_LIB) $(PLATFORM_DIR
 include $(TOP_FLOW)/outline.mk
 export PRE_FLOORPLAN_TCL = $(PROJECT)/flow/tile/dont_use.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
-export POST_FLOORPLAN_TCL = $(PROJECT)/flow/tile/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/post_floorplan.tcl
 export POST_TAPCELL_TCL = $(TOP_FLOW)/slices.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
@@ -42,9 +43,18 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export TNS_END_PERCENT = 100
 
 # clock tree
+# Wide buffers bring the insertion delay from 513 to 442 ps at the slow corner, and
+# with it the derated spread that the input ports' hold pays for. The skew limit is
+# the tree's own among registers; the clock gates' earlier arrival is no skew.
+export CTS_ARGS = -sink_clustering_enable -max_skew 25 -root_buf BUFx24_ASAP7_75t_L \
+  -buf_list {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 20
+
+# A 20 ps margin, as in the tile, padded 14,500 endpoints (18,000 hold buffers),
+# most of them scan hops with 10 to 20 ps of slack. The top keeps 8 ps over its
+# estimates instead, and the tile keeps its own margin inside.
+export HOLD_SLACK_MARGIN = 8
 
 # reports
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl

@@ -110,11 +110,16 @@ for {set column 0} {$column < 4} {incr column} {
 }
 
 # park SRAMs
-# Both stand back to back in the middle of the west end, with the scheduler on both sides.
-set park_x [snap [expr {$core_x0 + ($west_end - 2 * $ram_width - $ram_gap) / 2}] $site]
-place_macro -macro_name [dict get $park_rams a] -location [list $park_x $ram_y] -orientation R0
+# The two face each other across a channel of their own logic in the middle of the
+# west end, as the lane pairs face their feeders, and stand at the lane pairs' offsets
+# to the M5 tracks. The pins are reached only along M4 and from M5 above them. An
+# upright SRAM whose edge lay 6 nm past an M5 track, as park SRAM A did, kept about
+# 300 spacing and short markers at its pins after routing.
+set park_gap 11.35
+set park_x [snap [expr {$core_x0 + ($west_end - 2 * $ram_width - $park_gap) / 2}] 0.432]
+place_macro -macro_name [dict get $park_rams a] -location [list $park_x $ram_y] -orientation MY
 place_macro -macro_name [dict get $park_rams b] \
-  -location [list [snap [expr {$park_x + $ram_width + $ram_gap}] $site] $ram_y] -orientation MY
+  -location [list [snap [expr {$park_x + $ram_width + $park_gap}] $site] $ram_y] -orientation R0
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

@@ -8,12 +8,20 @@ TOP_RESULTS := $(abspath $(TOP))/orfs/results/asap7/vred/base
 TOP_TILE_LEF ?= $(TILE)/views/vred_tile.lef
 TOP_TILE_LIB ?= $(TILE)/views/vred_tile_slow.lib
 TOP_TILE_FAST_LIB ?= $(TILE)/views/vred_tile_fast.lib
+TOP_TILE_GDS ?= $(TILE_RESULTS)/6_final.gds
 TOP_MACRO_LIBS = $(abspath $(TOP_TILE_LIB)) $(ASAP7_LIB)/fakeregfile_128x64.lib
+
+# The top frees the delay cells (HB*xp67) for hold repair, which else pads each
+# input port's register with a string of buffers in the crowded rows at the west edge.
+TOP_DONT_USE := DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* \
+  *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* \
+  AOI31xp67_ASAP7* OAI31xp67_ASAP7*
 
 TOP_FLOW_MAKE = MAKEFLAGS= make -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) WORK_HOME=$(abspath $(TOP))/orfs \
   TOP_TILE_LEF=$(abspath $(TOP_TILE_LEF)) TOP_TILE_LIB=$(abspath $(TOP_TILE_LIB)) \
-  TOP_TILE_FAST_LIB=$(abspath $(TOP_TILE_FAST_LIB)) $(FLOW_TOOLS) \
+  TOP_TILE_FAST_LIB=$(abspath $(TOP_TILE_FAST_LIB)) TOP_TILE_GDS=$(abspath $(TOP_TILE_GDS)) $(FLOW_TOOLS) \
+  DONT_USE_CELLS='$(TOP_DONT_USE)' TOOL_LAYOUT_TCL=$(abspath tools/layout.tcl) \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 # synthesis, with the tiles as black boxes
@@ -31,12 +39,12 @@ $(TOP)/synth/synth.v: $(TOP)/synth.hash
 .PHONY: floorplan-top
 floorplan-top: $(TOP)/floorplan.done
 
-TOP_FLOORPLAN_INPUTS := $(TOP_SDC) $(TOP_TILE_LEF) \
+TOP_FLOORPLAN_INPUTS := $(TOP_SDC) $(TOP_TILE_LEF) tools/layout.tcl $(TOP_FLOW)/post_floorplan.tcl \
   $(addprefix $(TOP_FLOW)/,config.mk outline.mk floorplan.tcl macros.tcl pins.tcl slices.tcl pdn.tcl) \
   flow/tile/scan_swap.tcl flow/tile/dont_use.tcl
 
 $(TOP)/floorplan.hash: FORCE | $(TOP)/synth/synth.v
-	$(call hash,$(TOP)/synth/synth.v $(TOP_FLOORPLAN_INPUTS),$(FLOW_TOOLS))
+	$(call hash,$(TOP)/synth/synth.v $(TOP_FLOORPLAN_INPUTS),$(FLOW_TOOLS) $(TOP_DONT_USE))
 
 $(TOP)/floorplan.done: $(TOP)/floorplan.hash
 	rm -rf $(TOP)/orfs $(TOP)/place.done
@@ -54,7 +62,7 @@ place-top: $(TOP)/place.done
 TOP_PLACE_INPUTS := $(TOP)/floorplan.done $(addprefix $(TOP_FLOW)/,config.mk scan_stitch.tcl)
 
 $(TOP)/place.hash: FORCE | $(TOP)/floorplan.done
-	$(call hash,$(TOP_PLACE_INPUTS),$(FLOW_TOOLS))
+	$(call hash,$(TOP_PLACE_INPUTS),$(FLOW_TOOLS) $(TOP_DONT_USE))
 
 $(TOP)/place.done: $(TOP)/place.hash
 	rm -f $(TOP_RESULTS)/3_* $(TOP)/place.def $(TOP)/place.v
@@ -67,12 +75,25 @@ $(TOP)/place.done: $(TOP)/place.hash
 cts-top: $(TOP)/cts.done
 
 $(TOP)/cts.hash: FORCE | $(TOP)/place.done
-	$(call hash,$(TOP)/place.done $(addprefix $(TOP_FLOW)/,config.mk post_cts.tcl),$(FLOW_TOOLS))
+	$(call hash,$(TOP)/place.done $(addprefix $(TOP_FLOW)/,config.mk post_cts.tcl),$(FLOW_TOOLS) $(TOP_DONT_USE))
 
 $(TOP)/cts.done: $(TOP)/cts.hash
 	rm -f $(TOP_RESULTS)/4_* $(TOP)/cts.def
 	$(TOP_FLOW_MAKE) $(TOP_RESULTS)/4_cts.odb > $(TOP)/cts.log 2>&1 || (tail -30 $(TOP)/cts.log; exit 1)
 	$(call export_layout,$(TOP_RESULTS)/4_cts.odb,$(abspath $(TOP))/cts.def,$(abspath $(TOP))/cts.v)
+	cp $< $@
+
+# routing, fill and the GDS, merged with the tile's
+.PHONY: final-top
+final-top: $(TOP)/final.done
+
+$(TOP)/final.hash: FORCE | $(TOP)/cts.done
+	$(call hash,$(TOP)/cts.done $(TOP_TILE_GDS) $(addprefix $(TOP_FLOW)/,config.mk layer_rc.tcl),$(FLOW_TOOLS) $(TOP_DONT_USE))
+
+$(TOP)/final.done: $(TOP)/final.hash
+	rm -f $(TOP_RESULTS)/[56]_* $(TOP)/final.def $(TOP)/final.v
+	$(TOP_FLOW_MAKE) -o $(TOP_RESULTS)/4_cts.odb finish > $(TOP)/final.log 2>&1 || (tail -30 $(TOP)/final.log; exit 1)
+	$(call export_layout,$(TOP_RESULTS)/6_final.odb,$(abspath $(TOP))/final.def,$(abspath $(TOP))/final.v)
 	cp $< $@
 
 # checks of the placed top
