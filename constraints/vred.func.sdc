@@ -90,22 +90,13 @@ set_false_path -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 
 # resets
-# Both resets are asserted asynchronously. Their paths into the reset synchronizers
-# are held to one period of their own clock and get no hold check.
+# Both reset ports are asynchronous, and their synchronizers sample assertion as
+# well as release. The path into the first flop is held to one period of its own
+# clock and gets no hold check.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_clocks clk_core]
 set_false_path -hold -from [get_ports rst_core_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_apb_n] -to [get_clocks pclk]
 set_false_path -hold -from [get_ports rst_apb_n]
-
-# The raw reset gates op_ready, seed_ready and res_valid after their flops, so that no
-# transfer completes on the edge that clears the logic behind them. The bound counts
-# the port's output delay, which leaves 800 ps from the reset pin to op_ready and
-# 750 ps to the other two.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_ports {op_ready seed_ready res_valid}]
-
-# The raw APB reset takes apb_pready down the same way, within one pclk period less
-# its output delay.
-set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_apb_n] -to [get_ports apb_pready]
 
 # clock domain crossings
 # Every crossing goes through a two-flop synchronizer, or carries data that is held

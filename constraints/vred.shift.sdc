@@ -90,11 +90,6 @@ set_false_path -hold -from [get_ports rst_core_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_apb_n] -to [get_clocks pclk]
 set_false_path -hold -from [get_ports rst_apb_n]
 
-# The raw reset gates op_ready, seed_ready and res_valid after their flops, and
-# apb_pready after its own. These gates are held to one period less the output delay.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_ports {op_ready seed_ready res_valid}]
-set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_apb_n] -to [get_ports apb_pready]
-
 # clock domain crossings
 # The synchronizer paths between the domains carry no shift data, since every chain
 # stays in one domain. They keep a bound of one shift period.

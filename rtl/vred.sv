@@ -52,13 +52,16 @@ module vred (
   localparam int RESULT_DEPTH = 9;
 
   // resets
+  logic rst_core_port_n;
   logic rst_core_sync_n;
+  logic rst_apb_port_n;
   logic rst_apb_sync_n;
 
   vred_rst_sync u_rst_core (
     .clk        (clk_core),
     .rst_n      (rst_core_n),
     .scan_mode  (scan_mode),
+    .rst_port_n (rst_core_port_n),
     .rst_sync_n (rst_core_sync_n)
   );
 
@@ -66,6 +69,7 @@ module vred (
     .clk        (pclk),
     .rst_n      (rst_apb_n),
     .scan_mode  (scan_mode),
+    .rst_port_n (rst_apb_port_n),
     .rst_sync_n (rst_apb_sync_n)
   );
 
@@ -79,7 +83,6 @@ module vred (
   logic [6:0] ev_error_tag;
 
   // intake
-  logic              intake_ready;
   logic [15:0]       lane_wr_en;
   logic [15:0][6:0]  lane_wr_entry;
   logic [15:0][63:0] lane_wr_data;
@@ -102,10 +105,11 @@ module vred (
   vred_intake u_intake (
     .clk_core      (clk_core),
     .rst_core_n    (rst_core_sync_n),
+    .rst_port_n    (rst_core_port_n),
     .cfg_valid     (cfg_valid),
     .cfg_enable    (cfg_enable),
     .op_valid      (op_valid),
-    .op_ready      (intake_ready),
+    .op_ready      (op_ready),
     .op_data       (op_data),
     .op_mask       (op_mask),
     .op_tag        (op_tag),
@@ -134,7 +138,6 @@ module vred (
   );
 
   // seed
-  logic        seed_ready_flop;
   logic        sched_seed_valid;
   logic [6:0]  sched_seed_tag;
   logic [63:0] sched_seed_value;
@@ -143,10 +146,11 @@ module vred (
   vred_seed u_seed (
     .clk_core           (clk_core),
     .rst_core_n         (rst_core_sync_n),
+    .rst_port_n         (rst_core_port_n),
     .cfg_valid          (cfg_valid),
     .cfg_enable         (cfg_enable),
     .seed_valid         (seed_valid),
-    .seed_ready         (seed_ready_flop),
+    .seed_ready         (seed_ready),
     .seed_data          (seed_data),
     .seed_tag           (seed_tag),
     .seed_out_valid     (sched_seed_valid),
@@ -203,7 +207,6 @@ module vred (
   logic [6:0]  result_tag;
   logic [63:0] result_data;
   logic [4:0]  result_flags;
-  logic        res_valid_flop;
 
   // park SRAMs
   logic        park_a_rd_en;
@@ -1112,11 +1115,12 @@ module vred (
   ) u_result (
     .clk_core      (clk_core),
     .rst_core_n    (rst_core_sync_n),
+    .rst_port_n    (rst_core_port_n),
     .result_push   (result_push),
     .result_tag    (result_tag),
     .result_data   (result_data),
     .result_flags  (result_flags),
-    .res_valid     (res_valid_flop),
+    .res_valid     (res_valid),
     .res_ready     (res_ready),
     .res_data      (res_data),
     .res_flags     (res_flags),
@@ -1129,7 +1133,7 @@ module vred (
   vred_apb u_apb (
     .pclk            (pclk),
     .rst_apb_sync_n  (rst_apb_sync_n),
-    .rst_apb_n       (rst_apb_n),
+    .rst_apb_port_n  (rst_apb_port_n),
     .apb_psel        (apb_psel),
     .apb_penable     (apb_penable),
     .apb_pwrite      (apb_pwrite),
@@ -1160,12 +1164,5 @@ module vred (
     .out_be    (ld_out_be),
     .out_valid (ld_out_valid)
   );
-
-  // handshake outputs
-  // the raw reset gates the three flops so that no transfer completes on the edge that
-  // resets the logic behind the port, and these gates have their own timing exception
-  assign op_ready   = intake_ready && rst_core_n;
-  assign seed_ready = seed_ready_flop && rst_core_n;
-  assign res_valid  = res_valid_flop && rst_core_n;
 
 endmodule

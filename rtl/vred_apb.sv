@@ -1,7 +1,7 @@
 module vred_apb (
   input  logic        pclk,
   input  logic        rst_apb_sync_n,
-  input  logic        rst_apb_n,
+  input  logic        rst_apb_port_n,
   input  logic        apb_psel,
   input  logic        apb_penable,
   input  logic        apb_pwrite,
@@ -128,7 +128,7 @@ module vred_apb (
   assign is_ctrl = word == 10'd1;
   assign is_core = word >= 10'(IndexErr) && word <= 10'(IndexParks);
   // An access is taken up in its setup phase, or in its access phase if the setup phase fell
-  // in the two cycles in which the synchronized reset still lags the released port.
+  // in the three cycles in which the synchronized reset still lags the released port.
   assign start = apb_psel && !ready && !core_pending;
   assign local_access = start && !is_core;
   assign core_refused = start && is_core && !core_alive;
@@ -185,11 +185,21 @@ module vred_apb (
     end
   end
 
+  // response registers
   always_ff @(posedge pclk) begin
-    if (!rst_apb_sync_n) begin
+    if (!rst_apb_port_n) begin
       ready <= 1'b0;
       slave_error <= 1'b0;
       read_data <= 32'd0;
+    end else begin
+      ready <= local_access || core_refused || reg_finish;
+      slave_error <= response_error;
+      read_data <= response_data;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (!rst_apb_sync_n) begin
       ctrl_enable <= 1'b1;
       core_pending <= 1'b0;
       core_down_seen <= 1'b0;
@@ -197,9 +207,6 @@ module vred_apb (
       cfg_req <= 1'b0;
       cfg_pending <= 1'b0;
     end else begin
-      ready <= local_access || core_refused || reg_finish;
-      slave_error <= response_error;
-      read_data <= response_data;
       ctrl_enable <= ctrl_next;
       core_pending <= core_waiting && !reg_finish;
       core_down_seen <= core_pending && !reg_finish && (core_down_seen || !core_alive);
@@ -221,8 +228,7 @@ module vred_apb (
     end
   end
 
-  // The reset of the raw port takes pready down at once, ahead of its own synchronizer.
-  assign apb_pready = ready && rst_apb_n;
+  assign apb_pready = ready;
   assign apb_pslverr = slave_error;
   assign apb_prdata = read_data;
 

@@ -1,6 +1,7 @@
 module vred_intake (
   input  logic              clk_core,
   input  logic              rst_core_n,
+  input  logic              rst_port_n,
   input  logic              cfg_valid,
   input  logic              cfg_enable,
 
@@ -246,10 +247,16 @@ module vred_intake (
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
-      credits  <= 8'(ENTRIES);
+      credits <= 8'(ENTRIES);
+    end else begin
+      credits <= credits_next;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_port_n) begin
       op_ready <= 1'b0;
     end else begin
-      credits  <= credits_next;
       op_ready <= ready_next;
     end
   end

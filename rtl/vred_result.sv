@@ -3,6 +3,7 @@ module vred_result #(
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        rst_port_n,
 
   input  logic        result_push,
   input  logic [6:0]  result_tag,
@@ -67,7 +68,7 @@ module vred_result #(
     end else if (dequeue) begin
       {res_tag, res_flags, res_data} <= queue[head];
     end
-    if (!rst_core_n) begin
+    if (!rst_port_n) begin
       res_valid <= 1'b0;
     end else if (load_port) begin
       res_valid <= advance;

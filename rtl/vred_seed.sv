@@ -1,6 +1,7 @@
 module vred_seed (
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        rst_port_n,
   input  logic        cfg_valid,
   input  logic        cfg_enable,
 
@@ -37,10 +38,16 @@ module vred_seed (
     s1_tag  <= seed_tag;
     s1_data <= seed_data;
     if (!rst_core_n) begin
-      s1_valid   <= 1'b0;
+      s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= seed_valid && seed_ready;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_port_n) begin
       seed_ready <= 1'b0;
     end else begin
-      s1_valid   <= seed_valid && seed_ready;
       seed_ready <= cfg_valid && cfg_enable && !seed_hold;
     end
   end

@@ -50,6 +50,34 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are word aligned, so the byte offset inside a word is ignored"
 
+# clock domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "the core reset port is sampled by the two-flop synchronizer of u_rst_core, on assertion and release"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_apb_n"]
+modes = ["func"]
+reason = "the APB reset port is sampled by the two-flop synchronizer of u_rst_apb, on assertion and release"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.reg_req", "u_apb.reg_ack", "u_apb.cfg_req", "u_apb.cfg_ack", "u_apb.cfg_missing", "u_rst_core.stage[2]"]
+reason = "request and acknowledge levels of the register and configuration handshakes, and the core's reset state, each through a vred_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_index", "u_apb.request_write", "u_apb.request_clear", "u_apb.cfg_data", "u_apb.reply_data", "u_apb.reply_error"]
+reason = "held stable while the request or acknowledge that qualifies them passes its synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+reason = "scan chain inputs, static in functional mode"
+
 # feed points under the planned pads, written by flow/top/bumps.py from the top's DEF
 [power]
 sources.VDD = [["M9", 20.360, 19.667], ["M9", 20.360, 25.000], ["M9", 20.360, 30.333], ["M9", 26.840, 19.667], ["M9", 26.840, 25.000], ["M9", 26.840, 30.333], ["M9", 72.200, 19.667], ["M9", 72.200, 25.000], ["M9", 72.200, 30.333], ["M9", 78.680, 19.667], ["M9", 78.680, 25.000], ["M9", 78.680, 30.333], ["M9", 117.560, 19.667], ["M9", 117.560, 25.000], ["M9", 117.560, 30.333], ["M9", 124.040, 19.667], ["M9", 124.040, 25.000], ["M9", 124.040, 30.333], ["M9", 130.520, 19.667], ["M9", 130.520, 25.000], ["M9", 130.520, 30.333], ["M9", 169.400, 19.667], ["M9", 169.400, 25.000], ["M9", 169.400, 30.333], ["M9", 175.880, 19.667], ["M9", 175.880, 25.000], ["M9", 175.880, 30.333], ["M9", 182.360, 19.667], ["M9", 182.360, 25.000], ["M9", 182.360, 30.333], ["M9", 221.240, 19.667], ["M9", 221.240, 25.000], ["M9", 221.240, 30.333], ["M9", 227.720, 19.667], ["M9", 227.720, 25.000], ["M9", 227.720, 30.333], ["M9", 273.080, 19.667], ["M9", 273.080, 25.000], ["M9", 273.080, 30.333], ["M9", 279.560, 19.667], ["M9", 279.560, 25.000], ["M9", 279.560, 30.333], ["M9", 318.440, 19.667], ["M9", 318.440, 25.000], ["M9", 318.440, 30.333], ["M9", 324.920, 19.667], ["M9", 324.920, 25.000], ["M9", 324.920, 30.333], ["M9", 331.400, 19.667], ["M9", 331.400, 25.000], ["M9", 331.400, 30.333], ["M9", 20.360, 69.667], ["M9", 20.360, 75.000], ["M9", 20.360, 80.333], ["M9", 26.840, 69.667], ["M9", 26.840, 75.000], ["M9", 26.840, 80.333], ["M9", 72.200, 69.667], ["M9", 72.200, 75.000], ["M9", 72.200, 80.333], ["M9", 78.680, 69.667], ["M9", 78.680, 75.000], ["M9", 78.680, 80.333], ["M9", 117.560, 69.667], ["M9", 117.560, 75.000], ["M9", 117.560, 80.333], ["M9", 124.040, 69.667], ["M9", 124.040, 75.000], ["M9", 124.040, 80.333], ["M9", 130.520, 69.667], ["M9", 130.520, 75.000], ["M9", 130.520, 80.333], ["M9", 169.400, 69.667], ["M9", 169.400, 75.000], ["M9", 169.400, 80.333], ["M9", 175.880, 69.667], ["M9", 175.880, 75.000], ["M9", 175.880, 80.333], ["M9", 182.360, 69.667], ["M9", 182.360, 75.000], ["M9", 182.360, 80.333], ["M9", 221.240, 69.667], ["M9", 221.240, 75.000], ["M9", 221.240, 80.333], ["M9", 227.720, 69.667], ["M9", 227.720, 75.000], ["M9", 227.720, 80.333], ["M9", 273.080, 69.667], ["M9", 273.080, 75.000], ["M9", 273.080, 80.333], ["M9", 279.560, 69.667], ["M9", 279.560, 75.000], ["M9", 279.560, 80.333], ["M9", 318.440, 69.667], ["M9", 318.440, 75.000], ["M9", 318.440, 80.333], ["M9", 324.920, 69.667], ["M9", 324.920, 75.000], ["M9", 324.920, 80.333], ["M9", 331.400, 69.667], ["M9", 331.400, 75.000], ["M9", 331.400, 80.333], ["M9", 20.360, 119.667], ["M9", 20.360, 125.000], ["M9", 20.360, 130.333], ["M9", 26.840, 119.667], ["M9", 26.840, 125.000], ["M9", 26.840, 130.333], ["M9", 72.200, 119.667], ["M9", 72.200, 125.000], ["M9", 72.200, 130.333], ["M9", 78.680, 119.667], ["M9", 78.680, 125.000], ["M9", 78.680, 130.333], ["M9", 117.560, 119.667], ["M9", 117.560, 125.000], ["M9", 117.560, 130.333], ["M9", 124.040, 119.667], ["M9", 124.040, 125.000], ["M9", 124.040, 130.333], ["M9", 130.520, 119.667], ["M9", 130.520, 125.000], ["M9", 130.520, 130.333], ["M9", 169.400, 119.667], ["M9", 169.400, 125.000], ["M9", 169.400, 130.333], ["M9", 175.880, 119.667], ["M9", 175.880, 125.000], ["M9", 175.880, 130.333], ["M9", 182.360, 119.667], ["M9", 182.360, 125.000], ["M9", 182.360, 130.333], ["M9", 221.240, 119.667], ["M9", 221.240, 125.000], ["M9", 221.240, 130.333], ["M9", 227.720, 119.667], ["M9", 227.720, 125.000], ["M9", 227.720, 130.333], ["M9", 273.080, 119.667], ["M9", 273.080, 125.000], ["M9", 273.080, 130.333], ["M9", 279.560, 119.667], ["M9", 279.560, 125.000], ["M9", 279.560, 130.333], ["M9", 318.440, 119.667], ["M9", 318.440, 125.000], ["M9", 318.440, 130.333], ["M9", 324.920, 119.667], ["M9", 324.920, 125.000], ["M9", 324.920, 130.333], ["M9", 331.400, 119.667], ["M9", 331.400, 125.000], ["M9", 331.400, 130.333], ["M9", 20.360, 169.667], ["M9", 20.360, 175.000], ["M9", 20.360, 180.333], ["M9", 26.840, 169.667], ["M9", 26.840, 175.000], ["M9", 26.840, 180.333], ["M9", 72.200, 169.667], ["M9", 72.200, 175.000], ["M9", 72.200, 180.333], ["M9", 78.680, 169.667], ["M9", 78.680, 175.000], ["M9", 78.680, 180.333], ["M9", 117.560, 169.667], ["M9", 117.560, 175.000], ["M9", 117.560, 180.333], ["M9", 124.040, 169.667], ["M9", 124.040, 175.000], ["M9", 124.040, 180.333], ["M9", 130.520, 169.667], ["M9", 130.520, 175.000], ["M9", 130.520, 180.333], ["M9", 169.400, 169.667], ["M9", 169.400, 175.000], ["M9", 169.400, 180.333], ["M9", 175.880, 169.667], ["M9", 175.880, 175.000], ["M9", 175.880, 180.333], ["M9", 182.360, 169.667], ["M9", 182.360, 175.000], ["M9", 182.360, 180.333], ["M9", 221.240, 169.667], ["M9", 221.240, 175.000], ["M9", 221.240, 180.333], ["M9", 227.720, 169.667], ["M9", 227.720, 175.000], ["M9", 227.720, 180.333], ["M9", 273.080, 169.667], ["M9", 273.080, 175.000], ["M9", 273.080, 180.333], ["M9", 279.560, 169.667], ["M9", 279.560, 175.000], ["M9", 279.560, 180.333], ["M9", 318.440, 169.667], ["M9", 318.440, 175.000], ["M9", 318.440, 180.333], ["M9", 324.920, 169.667], ["M9", 324.920, 175.000], ["M9", 324.920, 180.333], ["M9", 331.400, 169.667], ["M9", 331.400, 175.000], ["M9", 331.400, 180.333]]

@@ -75,9 +75,11 @@ dict for {chain members} $chains {
   set ordered [lmap entry $ordered { lindex $entry 2 }]
 
   # A chain that ends on a synchronizer's first stage would carry its metastable
-  # value to the port, so that flop moves one place up the chain.
+  # value to the port, so that flop moves one place up the chain. The reset
+  # synchronizers' first stages count too.
   set last [lindex $ordered end]
-  if {[regexp {u_sync\w*\.meta} [$last getName]] && [llength $ordered] > 1} {
+  set first_stage {u_sync\w*\.meta|u_rst_(core|apb)\.stage\\?\[0}
+  if {[regexp $first_stage [$last getName]] && [llength $ordered] > 1} {
     set ordered [lreplace $ordered end-1 end $last [lindex $ordered end-1]]
   }
 

@@ -184,30 +184,25 @@ foreach entry [lsort -integer -index 0 $intake] {
   place_beside $inst "op_data\[$bit\]" west
 }
 
-# The raw reset's gate on each handshake output, and the flop behind it, stand
-# beside the output's pin, so that the reset reaches the pin within its bound
-# however far the unit's other logic lies.
+# Each handshake output's flop stands beside its pin, so that the output budget
+# holds however far the unit's other logic lies.
 foreach {port edge} {op_ready west seed_ready east res_valid east apb_pready east} {
-  set gate [[[$block findBTerm $port] getNet] getFirstOutput]
-  if {$gate eq "NULL"} {
-    utl::error FLW 56 "nothing drives $port"
-  }
-  set gate [$gate getInst]
-  place_beside $gate $port $edge
-  foreach term [$gate getITerms] {
-    if {![$term isInputSignal]} continue
-    set driver [[$term getNet] getFirstOutput]
-    for {set depth 0} {$depth < 3 && $driver ne "NULL"} {incr depth} {
-      set cell [$driver getInst]
-      if {[[$cell getMaster] isSequential]} {
-        place_beside $cell $port $edge
-        break
-      }
-      set inputs [lmap input [$cell getITerms] { expr {[$input isInputSignal] ? $input : [continue]} }]
-      if {[llength $inputs] != 1} break
-      set driver [[[lindex $inputs 0] getNet] getFirstOutput]
+  set driver [[[$block findBTerm $port] getNet] getFirstOutput]
+  set placed 0
+  for {set depth 0} {$depth < 3 && $driver ne "NULL"} {incr depth} {
+    set cell [$driver getInst]
+    if {[[$cell getMaster] isSequential]} {
+      place_beside $cell $port $edge
+      set placed 1
+      break
     }
+    set inputs [lmap input [$cell getITerms] { expr {[$input isInputSignal] ? $input : [continue]} }]
+    if {[llength $inputs] != 1} break
+    set driver [[[lindex $inputs 0] getNet] getFirstOutput]
+  }
+  if {!$placed} {
+    utl::error FLW 56 "no flop drives $port within three cells"
   }
 }
 close $sites
-puts "slices: 1024 intake data flops and 4 handshake gates beside their pins"
+puts "slices: 1024 intake data flops and 4 handshake flops beside their pins"
