@@ -78,6 +78,7 @@ module vred_sched #(
   localparam int SLOTS = 72;
 
   localparam logic [1:0] KIND_ORDERED = 2'd0;
+  localparam logic [6:0] ORDERED_WAIT = 7'd64;
 
   // slot counter, slot table and occupant
   logic [6:0]   slot_index;
@@ -164,6 +165,9 @@ module vred_sched #(
   logic [2:0]   ready_push;
   logic [2:0][6:0] ready_push_tag;
   logic         ready_pop;
+  logic [6:0]   ready_wait;
+  logic         ordered_due;
+  logic         ordered_slot;
 
   // done results and result credits
   logic         drain_even_valid;
@@ -189,6 +193,11 @@ module vred_sched #(
   logic [6:0]   seed_load_tag;
   logic [63:0]  seed_load_value;
   logic         seed_push;
+  logic [2:0]   seed_waiting;
+  logic [2:0]   seed_gaps;
+  logic [2:0]   seed_gaps_kept;
+  logic         seed_gap_due;
+  logic         leave_gap;
 
   // decision
   logic         occupant_ordered;
@@ -395,6 +404,8 @@ module vred_sched #(
     .seeded           (seeded),
     .seed_load        (seed_load),
     .seed_load_tag    (seed_load_tag),
+    .ordered_due      (ordered_due),
+    .ordered_slot     (ordered_slot),
     .claim            (tree_claim),
     .claim_beat       (tree_claim_beat),
     .claim_seed       (tree_claim_seed),
@@ -455,8 +466,22 @@ module vred_sched #(
     .head_tag   (ready_tag)
   );
 
+  // once the head of the ready list has waited ORDERED_WAIT cycles, it gets the next even slot, which tree
+  // work leaves unclaimed and an ordered occupant gives up by parking
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      ready_wait <= 7'd0;
+    end else if (!ready_valid || ready_pop) begin
+      ready_wait <= 7'd0;
+    end else if (!ordered_due) begin
+      ready_wait <= ready_wait + 7'd1;
+    end
+  end
+
+  assign ordered_due = ready_wait == ORDERED_WAIT;
+
   // occupant
-  assign continue_slot = occupant_ordered && !occupant_last && occupant_has_beat && !tree_claim;
+  assign continue_slot = occupant_ordered && !occupant_last && occupant_has_beat && !tree_claim && !ordered_slot;
   assign park = occupant_ordered && !occupant_last && !continue_slot;
   assign repush = park && occupant_has_beat;
   assign finish = occupant_valid && occupant_last;
@@ -473,8 +498,8 @@ module vred_sched #(
 
   // another ready reduction, the oldest on the list or else the one linked in this cycle
   assign link_startable = link_ordered && seeded[beat_tag] && !owned[beat_tag];
-  assign take_list = slot_free && !drain && ready_valid;
-  assign take_link = slot_free && !drain && !ready_valid && link_startable;
+  assign take_list = slot_free && !drain && !seed_gap_due && ready_valid;
+  assign take_link = slot_free && !drain && !seed_gap_due && !ready_valid && link_startable;
   assign take = take_list || take_link;
   assign take_tag = take_list ? ready_tag : beat_tag;
   assign take_entry = take_list ? queue_head[ready_tag] : beat_entry;
@@ -806,6 +831,21 @@ module vred_sched #(
 
     assign seed_queue_tag[i] = tag;
     assign seed_queue_value[i] = value;
+  end
+
+  // a waiting seed is given a free slot left empty, which passes the head a lap later with nothing to
+  // park. any cycle without a capture counts one gap off, so the count never exceeds the gaps in flight.
+  assign seed_waiting = seed_queue_count - 3'(seed_dequeue);
+  assign seed_gaps_kept = seed_gaps - 3'(!s3_capture_write && seed_gaps != 3'd0);
+  assign seed_gap_due = seed_waiting > seed_gaps_kept;
+  assign leave_gap = seed_gap_due && slot_free;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      seed_gaps <= 3'd0;
+    end else begin
+      seed_gaps <= seed_gaps_kept + 3'(leave_gap);
+    end
   end
 
   // seeds keep arriving for three cycles after seed_hold rises, so hold as soon as one waits

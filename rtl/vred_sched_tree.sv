@@ -20,6 +20,8 @@ module vred_sched_tree #(
   input  logic [127:0] seeded,
   input  logic         seed_load,
   input  logic [6:0]   seed_load_tag,
+  input  logic         ordered_due,
+  output logic         ordered_slot,
 
   output logic         claim,
   output logic         claim_beat,
@@ -410,7 +412,10 @@ module vred_sched_tree #(
 
   assign stream_stable = need_held && need_held_tag == stream_tag;
 
-  assign beat_go = slot_level == 4'd0 && stream_valid && stream_stable && stream_queued
+  // a beat slot handed to ordered work stays unclaimed, and a combine slot is never handed over
+  assign ordered_slot = ordered_due && slot_level == 4'd0;
+
+  assign beat_go = slot_level == 4'd0 && !ordered_due && stream_valid && stream_stable && stream_queued
                 && (stream_started || commit_ok);
   assign combine_go = slot_level != 4'd0 && slot_level <= 4'(LEVELS) && pair_ok[combine_index];
 
@@ -432,7 +437,7 @@ module vred_sched_tree #(
     end
   end
 
-  assign finish_go = !beat_go && !combine_go && candidate_valid;
+  assign finish_go = !beat_go && !combine_go && !ordered_slot && candidate_valid;
   assign start_pop = beat_go && stream_head_last;
 
   assign claim = beat_go || combine_go || finish_go;
