@@ -49,14 +49,15 @@
     "plusargs": [
       "+test=special",
       "+test=workload",
-      "+test=tree_long",
+      "+test=tree_long,tree_over",
       "+test=tree_short",
       "+test=lone",
       "+test=backpressure",
       "+test=seed",
-      "+test=reset_core",
+      "+test=reset_core,reset_edge",
       "+test=reset_apb",
       "+test=apb",
+      "+test=park_seed,starve",
       "+test=misuse +monitors=0"
     ]
   },

@@ -138,6 +138,54 @@ plusargs (``test=lone`` and so on); see the testbench section of the specificati
      - A stage-by-stage count in the specification, and the new-reduction decision one cycle after the SRAM write.
      - ``test=lone`` (``lone_latency_excess_cycles`` on 1-, 2- and 3-beat lone reductions)
 
+A second reading of the plan and the requirements, after the trial netlist, gave the cases below. Each was run as
+a directed test on the design as it stood before any change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R17
+     - Back-to-back one-beat tree reductions at one beat every two cycles use every slot, since tree work always
+       won a slot. An ordered reduction accepted beside them never entered the ring, and its result never came.
+     - high
+     - The ready list's head counts its wait. After 64 cycles the next beat slot is left to it, never a combine
+       slot, so the level buffers keep their bound. The plan states the bound on the wait and on the result.
+     - ``test=starve`` (failed before: no result 4,000 cycles after the beat)
+   * - R18
+     - ``op_ready``, ``seed_ready``, ``res_valid`` and ``apb_pready`` were gated by the raw reset after their
+       flops, so they could fall anywhere in a clock period and break a neighbour that keeps running. A timing
+       exception hid the path, and a simulation without delays showed a clean drop.
+     - high
+     - The reset's assertion is synchronized too. The handshake outputs clear on one edge and the logic behind
+       them one edge later. The gates and their exceptions are gone.
+     - a monitor in every run (each handshake output changes only at its clock's rising edge) and
+       ``test=reset_edge`` (failed before: ``res_valid`` and ``apb_pready`` fell away from an edge)
+   * - R19
+     - A hundred long ordered reductions sent round robin make every slot at the head park, which takes the
+       write port of park SRAM A in every cycle. A seed that arrived then waited as long as the traffic lasted.
+     - high
+     - While more seeds wait than empty slots are on their way to the head, a free slot is left empty, which
+       frees the port one lap later. The plan states the bound on ``seed_ready``.
+     - ``test=park_seed`` (failed before: ``seed_ready`` low for 581 cycles)
+   * - R20
+     - The top's own logic was planned at 27,000 to 32,000 cells against a limit of 28,000, and the storage that
+       the plan describes already needs about 4,000 flops. The synthesized top has 88,000 cells.
+     - high
+     - Open. Moving the feeders' mask bits into the tile removes about 2,000 flops and their read multiplexers,
+       which leaves the top near 83,000 cells and changes the hardened tile's ports. The scheduler's tree engine
+       is the cause.
+     - ``signoff`` size check (pending)
+
+A case of a tree reduction of 4,097 beats, whose last beat with ``op_last`` is dropped, was found not to hold: the
+intake closes the reduction at its 4,096th beat, so a later tree reduction on another tag starts and returns
+(``test=tree_over`` passed on the design as it stood).
+
 Lower findings were also taken into the plan. Results leave in completion order and the testbench matches them by
 tag. The throughput figures are measured after warm-up with round-robin traffic. The clock gates' test enable is
 ``scan_en``. The platform's SRAM model has the wrong ports, so the project keeps its own model of the Liberty pins,

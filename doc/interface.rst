@@ -8,8 +8,9 @@ described in the specification. This document gives what is seen at the ports an
 Ports
 -----
 
-In the column "in reset", a value applies while the reset of the port's clock domain is asserted. Data outputs
-without a reset value are meaningful only with their valid bit.
+In the column "in reset", a value applies from the third rising edge of the port's clock after the domain's reset
+port is sampled low until the domain leaves reset (see the specification, section Resets). Data outputs without a
+reset value are meaningful only with their valid bit.
 
 .. list-table::
    :header-rows: 1
@@ -38,13 +39,13 @@ without a reset value are meaningful only with their valid bit.
      - 1
      - clk_core
      -
-     - Core reset, active low, asserted asynchronously
+     - Core reset, active low, asynchronous. It is sampled on clk_core, which must run while it is low.
    * - ``rst_apb_n``
      - in
      - 1
      - pclk
      -
-     - APB reset, active low, asserted asynchronously
+     - APB reset, active low, asynchronous. It is sampled on pclk, which must run while it is low.
    * - ``op_valid``
      - in
      - 1
@@ -55,7 +56,7 @@ without a reset value are meaningful only with their valid bit.
      - out
      - 1
      - clk_core
-     - 0, at once
+     - 0
      - The block takes the offered beat
    * - ``op_data``
      - in
@@ -103,7 +104,7 @@ without a reset value are meaningful only with their valid bit.
      - out
      - 1
      - clk_core
-     - 0, at once
+     - 0
      - The block takes the offered seed
    * - ``seed_data``
      - in
@@ -121,7 +122,7 @@ without a reset value are meaningful only with their valid bit.
      - out
      - 1
      - clk_core
-     - 0, at once
+     - 0
      - A result is offered
    * - ``res_ready``
      - in
@@ -188,7 +189,7 @@ without a reset value are meaningful only with their valid bit.
      - out
      - 1
      - pclk
-     - 0, at once
+     - 0
      - Completes the access
    * - ``apb_pslverr``
      - out
@@ -216,9 +217,6 @@ without a reset value are meaningful only with their valid bit.
      - Scan chains. Chain 4k+j is chain j of tile k (k = 0 to 7, j = 0 to 3), chains 32 to 38 shift on
        clk_core in the top and chain 39 on pclk. ``scan_out`` is 0 in the RTL, since the chains are
        stitched in the layout.
-
-"At once" means that the output is gated by the raw reset port after its flop, so it falls asynchronously with
-the reset.
 
 Port timing
 ~~~~~~~~~~~
@@ -255,8 +253,8 @@ Handshakes
 The operand, seed and result ports use valid and ready. A transfer happens on a rising edge of clk_core at which
 valid and ready are both 1. A source that raises valid keeps valid and its data unchanged until the transfer. The
 block relies on this at its inputs and keeps it at the result port. The ready outputs do not depend on the valid
-inputs or the data, and all outputs come from flops, except the reset gates of ``op_ready``, ``seed_ready``,
-``res_valid`` and ``apb_pready``. Each port carries at most one transfer per cycle.
+inputs or the data. All outputs come from flops and change only on a rising edge of their clock, in reset as well.
+Each port carries at most one transfer per cycle.
 
 The APB port follows AMBA 3 APB. An access has a setup phase with ``apb_psel`` high and ``apb_penable`` low, and
 access phases with both high until ``apb_pready`` is 1. ``apb_prdata`` and ``apb_pslverr`` are valid in the cycle
@@ -424,15 +422,15 @@ row says otherwise. The bounds include one extra cycle at each synchronizer for 
      - 10 cycles (at most 8 wait states)
    * - Core register refused because the core is seen in reset
      - 2 cycles with ``apb_pslverr``
-   * - Any access whose setup phase falls in the first two pclk cycles after ``rst_apb_n`` rises
+   * - Any access whose setup phase falls in the first three pclk cycles after ``rst_apb_n`` rises
      - The APB side is still in reset, and ``apb_pready`` stays low until it has left reset. This adds at
-       most 2 wait states to the bounds above.
+       most 3 wait states to the bounds above.
    * - CTRL write to the core's copy
      - 10 cycles (50 ns) from the edge that completes the write until the core holds the written value.
        ``op_ready`` and ``seed_ready`` follow one clk_core cycle later.
    * - Fresh copy after a core reset
-     - ``op_ready`` and ``seed_ready`` can be 1 at most 28.75 ns after ``rst_core_n`` rises (5.5 pclk cycles
-       and one clk_core cycle), when the copy has ``ENABLE`` set
+     - ``op_ready`` and ``seed_ready`` can be 1 at most 30 ns after ``rst_core_n`` rises (4 clk_core cycles
+       to the core's release and 5 pclk cycles), when the copy has ``ENABLE`` set
 
 Error codes
 -----------
@@ -483,7 +481,9 @@ the order is free, the testbench must accept either.
        bypass, and the SRAM is not read. A later take reads the SRAM after the write has landed. A tag cannot be
        parked and taken in the same cycle.
    * - Capture at the head and a seed, both for the park write port
-     - The capture (park or done-park) is written first. The seed waits in the seed queue.
+     - The capture (park or done-park) is written first. The seed waits in the seed queue, and while more seeds
+       wait than empty slots are on their way to the head, the next free slot is left empty so that it frees
+       the port one lap later.
    * - Seed write and the first take of its reduction
      - The reduction is made ready in the cycle of the seed's write decision and is read one cycle after the
        write at the earliest, so the SRAM returns the seed.
@@ -499,6 +499,8 @@ the order is free, the testbench must accept either.
      - The tag becomes ready once. Its take reads the parked sum through the park bypass.
    * - Tree slot and an ordered continuation, for one slot
      - The tree slot is taken. The ordered reduction parks and, if a beat waits for it, becomes ready again.
+       A beat slot that is given to the ready list after its 64-cycle wait is not claimed by tree work, and an
+       ordered occupant parks there too.
    * - Finishing add and a scheduled beat or combine, for one slot
      - The scheduled beat or combine is taken. Finishing adds use only slots whose scheduled work is missing.
    * - Tree first beat and a full leftover store
@@ -544,10 +546,13 @@ the order is free, the testbench must accept either.
      - ID and CTRL are served normally. A core-register access returns data if its setup phase starts at least
        3 pclk cycles after ``rst_core_n`` rises, otherwise it may end with ``apb_pslverr``.
    * - APB access during an APB reset
-     - ``apb_pready`` is 0 and the access is abandoned. An ERR clear whose request had reached the core may still
-       take effect.
+     - An access that has not completed by the edge on which ``apb_pready`` clears is abandoned. An ERR clear
+       whose request had reached the core may still take effect.
    * - APB access in the first pclk cycle after an APB reset
-     - Served, with at most 2 added wait states (see the access times)
+     - Served, with at most 3 added wait states (see the access times)
+   * - Beat, seed or result transferred after ``rst_core_n`` falls and before the handshake outputs clear
+     - The transfer completes and its item is dropped with everything in flight. No transfer completes from the
+       edge after the one on which the outputs clear.
    * - Beat or seed offered in the first cycle after a core reset
      - Waits while ``op_ready`` or ``seed_ready`` is 0, then is accepted normally
 

@@ -122,11 +122,12 @@ order:
      - Condition
    * - 1
      - Tree slot
-     - The tree schedule claims the slot (see tree mode). An ordered occupant that is not finished parks.
+     - The tree schedule claims the slot (see tree mode), unless the slot is given to the ready list (see the
+       waiting limit). An ordered occupant that is not finished parks.
    * - 2
      - Continue
-     - The occupant is an ordered reduction, its last beat has not been added, and its next beat is queued or is
-       linked in the decision cycle.
+     - The occupant is an ordered reduction, its last beat has not been added, its next beat is queued or is
+       linked in the decision cycle, and the slot is not given to the ready list.
    * - 3
      - Park
      - The occupant is an ordered reduction with no beat ready. Its sum and flags are written to the park SRAMs
@@ -141,11 +142,13 @@ order:
        was parked as done is read back and sent, and the slot stays empty.
    * - 6
      - Take
-     - The slot is free and the ready list is not empty. The oldest ready reduction takes the slot.
+     - The slot is free, the ready list is not empty, and no waiting seed needs the slot left empty (see the
+       park write port). The oldest ready reduction takes the slot.
    * - 7
      - Take a linked beat
-     - The slot is free, the ready list is empty, and the beat linked in this cycle starts or resumes a
-       reduction whose seed is present. This saves the cycle through the ready list.
+     - The slot is free, the ready list is empty, no waiting seed needs the slot left empty, and the beat
+       linked in this cycle starts or resumes a reduction whose seed is present. This saves the cycle through
+       the ready list.
 
 A slot that is free after these steps stays empty. A reduction is ready when its seed is present and a beat is
 queued for it while it holds no slot. Ready reductions are served in the order in which they became ready. The order
@@ -153,6 +156,33 @@ among reductions that become ready in the same cycle is free.
 
 A reduction that is taken gets its partial sum from park SRAM A (its seed, if it has not started) and, if it has
 started, its flags from park SRAM B. Tile 0 then adds its next beat.
+
+Waiting limit
+~~~~~~~~~~~~~
+
+Tree slots and ordered continuations come before a take, so tree reductions at the full rate, or 72 ordered
+reductions whose beats always arrive in time, could otherwise keep a ready reduction out of the ring for as long
+as they last. A counter therefore counts the cycles for which the reduction at the head of the ready list has
+waited there. It restarts at every take from the list and while the list is empty. When it reaches 64, the next
+slot with an even schedule count, which is a beat slot of the tree schedule, is given to the ready list. The tree
+schedule claims neither a beat nor a finishing add in that slot, and an ordered occupant that would continue parks
+instead and is made ready again, as after a tree claim. The head of the list then takes the slot, unless a done
+result is drained in it or a waiting seed needs it left empty.
+
+Combine slots are never given, so the level buffers keep their bound of three entries. A beat slot without a beat
+already occurs whenever the streaming tree reduction has no beat queued or its start is held for the leftover
+store, so the tree schedule meets no new case. Finishing slots would not serve, because a long tree reduction
+uses nearly every odd slot for a combine and leaves almost none for finishing. The ready list holds ordered
+reductions only, so the throughput of tree-only traffic is unchanged. Under mixed traffic tree work gives up at
+most one beat slot in 65 cycles.
+
+A reduction that becomes ready while the list is empty reaches the head register of the list two cycles later and
+is taken at most 67 cycles after it became ready. Its slot passes the head three cycles after the take, at most 70
+cycles after it became ready, whatever the traffic. Each reduction ahead of it in the list adds at most 66 cycles,
+and each done result drained or slot left empty for a seed in a given slot adds two. A first beat whose seed is
+present makes its reduction ready two cycles after its transfer. A one-beat ordered reduction beside tree
+reductions at the full rate, with ``res_ready`` held at 1, therefore raises ``res_valid`` at most 146 cycles after
+its beat's transfer.
 
 Park bypass
 ~~~~~~~~~~~
@@ -173,6 +203,13 @@ Park write port
 Parks, done-parks and seeds share the write port of park SRAM A. Parks and done-parks (both captures at the head)
 are written first, in the order of the slots. Seeds wait in a queue of four entries in arrival order and are written
 in cycles without a capture. While a seed waits, ``seed_ready`` is low (see the port bounds).
+
+When every slot at the head parks, no such cycle comes. Each waiting seed is therefore given a slot left empty.
+While more seeds wait than there are empty slots on their way to the head for them, a free slot is not taken, even
+by a ready reduction. It passes the head one lap later with nothing to capture, and the oldest waiting seed is
+written in that cycle. The count of empty slots on their way rises by one for each free slot left empty while the
+seeds are short of them, and falls by one in each cycle without a capture, whatever its cause. It therefore never
+exceeds the empty slots actually on their way, and no waiting seed is left without one.
 
 Same-tag races
 ~~~~~~~~~~~~~~
@@ -354,8 +391,9 @@ A tree reduction finishes in the slots that the schedule leaves unused, by these
   chosen. A reduction that becomes ready just after a younger one was chosen waits for one choice at most.
 - Tree reductions start in intake order.
 - A tree slot (beat, combine or finishing) takes a slot before an ordered continuation. The ordered reduction then
-  parks and, if a beat waits for it, becomes ready again.
-- Ordered reductions use the slots that tree work leaves free.
+  parks and, if a beat waits for it, becomes ready again. A beat slot given to the ready list is the exception
+  (see the waiting limit), and tree work leaves it unclaimed.
+- Ordered reductions use the slots that tree work leaves free and the beat slots given to the ready list.
 
 A combine slot, and a finishing slot that adds a leftover, inject a null ring value and carry their two operands on
 the decision line to tile 0. The seed add injects the seed as the ring value, read from park SRAM A as for an
@@ -367,7 +405,8 @@ Length limit
 A tree reduction has at most 4,096 beats, which needs twelve levels above the beat sums. The 4,096th beat is always
 taken as the last beat. If it does not carry ``op_last``, the reduction is closed at the intake and finishes with
 the sum of its first 4,096 beats and its seed. Its later beats are dropped as misuse (``TREE_LONG``) up to and
-including the beat with ``op_last``, or until the tag's result has been transferred.
+including the beat with ``op_last``, or until the tag's result has been transferred. The intake holds no open tree
+reduction from the 4,096th beat on, so a tree reduction on another tag can start with the next beat.
 
 Tags
 ----
@@ -381,8 +420,8 @@ A reduction has one seed and one or more beats. The seed must be offered no late
 same cycle at the latest. A first beat transferred before its seed waits in the beat buffer until the seed arrives.
 This is not recorded as misuse, but it can fill the beat buffer and stop the intake. Sources must not rely on it.
 Beats of different tags interleave freely, and the beats of one tag are summed in transfer order. At most one tree
-reduction is open at the intake at a time, from its first beat's transfer to its last beat's transfer, while
-ordered reductions interleave freely with it.
+reduction is open at the intake at a time, from its first beat's transfer to its last beat's transfer (or to its
+4,096th beat, see the length limit), while ordered reductions interleave freely with it.
 
 Results leave in the order in which they enter the result FIFO, which differs from request order. A result that
 was parked as done leaves after results that finished later.
@@ -428,27 +467,61 @@ cycle, the beat's is recorded first.
 Resets
 ------
 
-Each clock domain has its own reset, asserted asynchronously and released through a two-flop synchronizer
-(``vred_rst_sync``). Every unit of a domain leaves reset on the same edge. Except in the synchronizers, flops are
-reset synchronously, because the scan flop of the library has no reset. The hop registers' data and the
-pass-through flops have no reset.
+Each clock domain has its own reset port, which ``vred_rst_sync`` samples through three flops on the domain's
+clock, on assertion as well as on release. The first two flops are the synchronizer. The handshake output
+registers of the domain are reset while the second or the third flop is low, and the rest of the domain's logic,
+the tiles included, while the third is low. All resets act synchronously, because the scan flop of the library has
+no reset pin. The synchronizer flops, the hop registers' data and the pass-through flops have no reset. With
+``scan_mode`` at 1 both resets come straight from their ports.
+
+The handshake outputs are ``op_ready``, ``seed_ready`` and ``res_valid`` on clk_core, and ``apb_pready``,
+``apb_prdata`` and ``apb_pslverr`` on pclk. Counted in rising edges of the domain's clock, with E the first edge
+that samples the port low and R the first that samples it high, a reset takes these steps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Edge
+     - Step
+   * - E, E + 1
+     - The synchronizer takes the assertion. The outputs and the logic behind them still run.
+   * - E + 2
+     - The handshake outputs clear. A transfer that completes on this edge, or on E or E + 1, is taken by the
+       logic behind the port.
+   * - E + 3
+     - The logic is reset and drops everything in flight, including the items of those transfers.
+   * - R + 3
+     - The outputs and the logic leave reset on the same edge. An output can be 1 after this edge.
+
+A first flop that goes metastable can delay E or R by one edge. Every unit of a domain leaves reset on the same
+edge, and no port accepts a transfer while the logic behind it is in reset. The clock must run while the reset is
+asserted.
+
+This departs from the architecture plan, which asserts the resets asynchronously and gates the handshake outputs
+with the raw reset port after their flops. Such a gate drops an output at whatever point of the cycle the port
+falls. A neighbour that keeps running on the same clock can then see its ready or valid input fall late in the
+cycle, inside its own input logic, so that some of its flops take the old value and others the new one, or one
+goes metastable. The neighbour's state is corrupt, although it was never reset, and no timing check covers the
+path, since the reset port is asynchronous. With the assertion synchronized, every handshake output changes only
+on a rising edge of its own clock. The cost is a reset that needs a running clock and clears the outputs up to
+four cycles after the port falls.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-While ``rst_core_n`` is low:
+Once ``rst_core_n`` is low:
 
-- ``op_ready``, ``seed_ready`` and ``res_valid`` are forced low at once. The raw reset gates these three outputs
-  after their flops, so no transfer completes on the edge that clears the logic behind them.
+- ``op_ready``, ``seed_ready`` and ``res_valid`` clear on edge E + 2 as above.
 - All reductions in flight, buffered beats, seeds and queued results are dropped, and all tags become idle.
 - ERR, ERR_TAG and the counters return to 0.
 - The pass-through keeps passing load returns.
 - The APB side keeps running. An access to a core register that sees the core in reset ends with
   ``apb_pslverr``. ID and CTRL stay accessible.
 
-The minimum length is 2 clk_core cycles. A core reset shorter than 4 clk_core cycles may be missed by the APB side,
-in which case a core-register access that overlaps it is served after the release and returns the values after
-reset without an error. The testbench holds the reset for at least 4 cycles.
+The minimum length is 2 clk_core cycles with clk_core running. A core reset shorter than 4 clk_core cycles may be
+missed by the APB side, in which case a core-register access that overlaps it is served after the release and
+returns the values after reset without an error. The testbench holds the reset for at least 4 cycles.
 
 After the release the core asks the APB side for a fresh copy of CTRL and keeps ``op_ready`` and ``seed_ready``
 low until it arrives. A beat or seed offered in the first cycle after the release waits and is then accepted
@@ -457,16 +530,15 @@ normally. The bounds are given in the interface specification, section Access ti
 APB reset alone
 ~~~~~~~~~~~~~~~
 
-While ``rst_apb_n`` is low, CTRL returns to its reset value and ``apb_pready`` is forced low by the raw reset. An
-access in progress is abandoned. A write-one-to-clear of ERR whose request had already reached the core may still
-take effect. The core keeps running with its copy of CTRL, since an APB-only reset sends nothing to the core, and
-the core registers keep counting. Software that wants the core to follow the reset value of CTRL must write it
-again.
+Once ``rst_apb_n`` is low, ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` clear on edge E + 2 of pclk, and CTRL
+returns to its reset value on edge E + 3. An access in progress is abandoned, unless it completes by edge E + 2. A
+write-one-to-clear of ERR whose request had already reached the core may still take effect. The core keeps running
+with its copy of CTRL, since an APB-only reset sends nothing to the core, and the core registers keep counting.
+Software that wants the core to follow the reset value of CTRL must write it again.
 
-The minimum length is 2 pclk cycles. The APB side leaves reset two pclk cycles after ``rst_apb_n`` rises, when its
-synchronizer releases. An access may start in the first pclk cycle after the release. Since no port completes a
-transfer while the logic behind it is in reset, ``apb_pready`` holds such an access until the APB side has left
-reset.
+The minimum length is 2 pclk cycles with pclk running. The APB side leaves reset on edge R + 3 of pclk. An access
+may start in the first pclk cycle after ``rst_apb_n`` rises. Since no port completes a transfer while the logic
+behind it is in reset, ``apb_pready`` holds such an access until the APB side has left reset.
 
 Both resets
 ~~~~~~~~~~~
@@ -574,9 +646,19 @@ Seed port
 depend on the operand port. A seed waits when a capture at the head takes the write port in the cycle in which the
 seed reaches the scheduler, two cycles after its transfer. ``seed_ready`` falls two cycles after the wait begins,
 and the seeds transferred meanwhile (three at most) join the queue of four. ``seed_ready`` rises two cycles after
-the queue is empty. Each cycle whose slot at the head parks nothing writes one waiting seed. Because a park always
-follows a beat that its slot took one lap earlier, a run of parks ends within one lap (72 cycles) once the ring
-takes no new beats.
+the queue is empty.
+
+A waiting seed is written in a cycle whose slot at the head captures nothing, at the latest when the slot left
+empty for it passes the head, 75 cycles after the decision that left it empty. When every slot at the head parks
+an ordered reduction, the seeds get their empty slots in the first four decisions after the wait begins, and
+``seed_ready`` is low for at most 79 cycles. In general, a decision that neither frees its slot nor leaves a cycle
+without a capture is a tree claim that parks an ordered occupant. No ordered reduction enters the ring while the
+seeds are short of empty slots, so at most 72 such decisions come first, and ``seed_ready`` is low for at most 151
+cycles.
+
+Both bounds hold while no result is parked as done, as with ``res_ready`` held at 1. A done-park also takes the
+port. A done-park of an ordered reduction frees its slot as a park does, but each tree result parked as done in a
+slot that tree work claims again adds one cycle to the bound.
 
 Result port
 ~~~~~~~~~~~
@@ -592,6 +674,11 @@ Testbench runs
 The self-checking testbench compares every result with the vectors that the C model writes, matches results by
 tag, and checks the port rules with protocol monitors. A run is chosen with ``+test=NAME``. ``+monitors=0`` turns
 the monitors off for the misuse run, ``+cases=DIR`` names the vector folder and ``+seed=N`` the random seed.
+A run may chain several of the tests below, named with commas between them (``+test=tree_long,tree_over``), one
+after the other in one simulation. The sign-off takes twelve runs at most, so the project's list chains
+``tree_long`` with ``tree_over``, ``reset_core`` with ``reset_edge`` and ``park_seed`` with ``starve``.
+``park_seed`` must come first: after ``starve`` it no longer fills the park write port (0.487 parks per cycle)
+and fails its own check on that.
 
 .. list-table::
    :header-rows: 1
@@ -634,8 +721,31 @@ the monitors off for the misuse run, ``+cases=DIR`` names the vector folder and 
    * - ``misuse``
      - Each misuse of the list on every tag that it can occur on, with legal traffic between, two misuses in
        one cycle, clearing ERR and the first capture in ERR_TAG
+   * - ``starve``
+     - One-beat tree reductions back to back on tags 1 to 127 with the result port always ready, and after 600
+       cycles a one-beat ordered reduction on tag 0 whose seed is present. Its ``res_valid`` must rise within the
+       bound given under the waiting limit, while the tree stream runs on for at least 2,000 cycles at 0.49 beat
+       per cycle or more.
+   * - ``reset_edge``
+     - Core resets falling 0.01, 0.625, 0.75, 1.15 and 1.24 ns after a clk_core edge, each in a cycle with a
+       result and a beat offered, with ``res_ready`` at 1 and the source offering through the reset. Then APB
+       resets falling 0.3, 2.5, 4.5 and 4.9 ns after a pclk edge while ``apb_pready`` completes a read of ID or
+       BEATS, with the master holding the access. No transfer may complete from edge E + 3 until the outputs
+       leave reset, and the traffic after each release must complete. Beats, seeds and APB accesses are offered
+       in the first cycle after each release. In every run with monitors on, the monitors also flag a change of ``op_ready``,
+       ``seed_ready`` or ``res_valid`` outside the time step of a rising clk_core edge, and of ``apb_pready``
+       outside that of a rising pclk edge.
+   * - ``tree_over``
+     - A tree reduction of 4,097 beats on tag 5 with ``op_last`` on the last beat, then a 9-beat tree on tag 6
+       and a 3-beat tree on tag 5. Tag 5 returns the sum of its first 4,096 beats and its seed, and ERR holds
+       ``TREE_LONG`` alone.
+   * - ``park_seed``
+     - 100 ordered reductions of 30 beats round robin at one beat per cycle, so that the head parks in every
+       cycle, then seeds and reductions for the other 28 tags. ``seed_ready`` must stay within the bound for
+       every slot parking while the added seeds wait, and within the general bound before them (see the seed
+       port).
 
-The runs together cover 98.3% of the lines and 98.4% of the branches of the RTL as of 00:30 UTC.
+The coverage of the runs is given with the sign-off runs in the README.
 
 Clocks and test
 ---------------
@@ -664,10 +774,8 @@ pclk. The register index, write data and configuration value cross as data held 
 qualifies them passes a synchronizer, and so do the reply data and error on the way back. Each crossing path is
 limited to one clk_core period (1.25 ns) and has no hold check. The synchronizers themselves have no reset.
 
-The timing exceptions are these. The paths from ``rst_core_n`` and ``rst_apb_n`` into their synchronizers are
-limited to one period of their clock without a hold check. The reset gates of ``op_ready``, ``seed_ready`` and
-``res_valid`` are limited to 1.25 ns from ``rst_core_n``, and the gate of ``apb_pready`` to 5.0 ns from
-``rst_apb_n``, each including the port's output delay.
+The paths from ``rst_core_n`` and ``rst_apb_n`` into the first flop of their synchronizers are limited to one period
+of their clock without a hold check. In functional mode the reset ports reach no other flop and no output.
 
 The four stage registers of each adder, each skid entry and each stage of the delay line are clock-gated by their
 valid bit or write enable through ``vred_clock_gate``. The tag pipeline is not gated. In the scheduler each stored
@@ -690,8 +798,9 @@ output on its east edge, and its feed, inject, clock, reset and scan pins on its
 both rows after the rotation.
 
 The band between the rows holds the 16 operand SRAMs, four in each column. Each feeder sits between its tile's two
-SRAMs, which face it with their pins. The two park SRAMs stand back to back at the west end with the intake and
-the scheduler, beyond tile column 0. The seed, result and APB logic sit at the east end. The SRAMs block M1 to M4,
+SRAMs, which face it with their pins. The two park SRAMs face each other across a channel of their own logic at the
+west end, with the intake and the scheduler, beyond tile column 0. Like the lane SRAMs they stand at one offset
+to the M5 tracks, since their pins can be reached only along M4 and from M5 straight above. The seed, result and APB logic sit at the east end. The SRAMs block M1 to M4,
 so the intake bus runs on M6 over the tile rows (lanes 0 to 7 over the south row, lanes 8 to 15 over the north
 row) and drops into the band at each column.
 
@@ -793,8 +902,8 @@ The adder stage registers, skid buffers and hop registers of the tile, and the p
 placed by the slice placement script in bit-ordered columns, with the logic placed around them. In the routed
 database 95% of them must lie within 1 um of their scripted sites. The top also places the 1,024 data flops of the
 intake register at the west edge, each in the row of its ``op_data`` pin, to avoid the long input paths that the
-placer otherwise makes by drawing them toward the far columns. For the same reason the reset gates of ``op_ready``,
-``seed_ready``, ``res_valid`` and ``apb_pready`` stand with their flops beside their pins.
+placer otherwise makes by drawing them toward the far columns. For the same reason the flops of ``op_ready``,
+``seed_ready``, ``res_valid`` and ``apb_pready`` stand beside their pins.
 
 Power
 -----

@@ -18,6 +18,13 @@ module vred_tb;
   localparam logic [11:0] ADDR_PARKS = 12'h018;
   localparam logic [31:0] ID_VALUE = 32'h5652_0100;
 
+  // rising edges after a reset port falls on which its handshake ports may still complete a transfer, and
+  // after it rises before they may be 1 again; the simulation has no metastability, so the first edge after
+  // the fall or rise is the one that samples it
+  parameter int CORE_CLEAR_EDGES = 3;
+  parameter int APB_CLEAR_EDGES = 3;
+  parameter int RELEASE_EDGES = 3;
+
   // time allowed for the core to follow CTRL, after a write and after a core reset
   localparam real CTRL_BOUND_NS = 50.0;
   localparam real CONFIG_BOUND_NS = 50.0;
@@ -146,7 +153,11 @@ module vred_tb;
   bit monitors_on = 1;
   int monitor_errors;
 
-  vred_tb_monitor u_monitor (
+  vred_tb_monitor #(
+    .CORE_CLEAR_EDGES (CORE_CLEAR_EDGES),
+    .APB_CLEAR_EDGES  (APB_CLEAR_EDGES),
+    .RELEASE_EDGES    (RELEASE_EDGES)
+  ) u_monitor (
     .clk_core    (clk_core),
     .pclk        (pclk),
     .rst_core_n  (rst_core_n),
@@ -315,6 +326,8 @@ module vred_tb;
   int          trees_activated = 0;
   int          trees_started = 0;
   bit          in_reset = 1;
+  int          reset_edges = 0;
+  int          reset_transfers = 0;
   longint      reset_release_cycle = 0;
 
   // misuse items, offered ahead of everything else
@@ -715,16 +728,17 @@ module vred_tb;
 
   always @(posedge clk_core) begin
     cycle = cycle + 1;
+    reset_edges = rst_core_n ? 0 : reset_edges + 1;
 
-    if (!rst_core_n) begin
+    if (!rst_core_n && reset_edges > CORE_CLEAR_EDGES) begin
       if (op_valid && op_ready === 1'b1) begin
-        fail("beat transferred while rst_core_n is low");
+        fail($sformatf("beat transferred on edge %0d after rst_core_n fell", reset_edges));
       end
       if (seed_valid && seed_ready === 1'b1) begin
-        fail("seed transferred while rst_core_n is low");
+        fail($sformatf("seed transferred on edge %0d after rst_core_n fell", reset_edges));
       end
       if (res_ready && res_valid === 1'b1) begin
-        fail("result transferred while rst_core_n is low");
+        fail($sformatf("result transferred on edge %0d after rst_core_n fell", reset_edges));
       end
       if (!in_reset) begin
         drop_all();
@@ -736,13 +750,18 @@ module vred_tb;
         offer_beat();
       end
     end else begin
-      if (in_reset) begin
+      // until the reset reaches the ports the logic runs on, and its transfers count
+      if (in_reset && rst_core_n) begin
         in_reset = 0;
         reset_release_cycle = cycle;
       end
 
       if (res_valid === 1'b1 && tag_job[res_tag] >= 0 && job_valid_cycle[tag_job[res_tag]] == 0) begin
         job_valid_cycle[tag_job[res_tag]] = cycle;
+      end
+      if (!rst_core_n) begin
+        reset_transfers += (res_valid === 1'b1 && res_ready) + (seed_valid && seed_ready === 1'b1)
+                           + (op_valid && op_ready === 1'b1);
       end
       if (res_valid === 1'b1 && res_ready) begin
         take_result();
@@ -754,9 +773,11 @@ module vred_tb;
         take_beat();
       end
 
-      activate();
-      offer_seed();
-      offer_beat();
+      if (rst_core_n || offers_in_reset) begin
+        activate();
+        offer_seed();
+        offer_beat();
+      end
     end
 
     case (res_policy)
@@ -888,9 +909,12 @@ module vred_tb;
   logic        apb_req_slverr;
   bit          apb_req_abandoned;
 
-  // ID and CTRL may wait up to 2 cycles when their setup phase falls in the first two pclk cycles after an APB reset
+  // ID and CTRL may wait up to 3 cycles when their setup phase falls in the first three pclk cycles after an APB reset
   realtime apb_release_time = 0;
   int      apb_last_waits = 0;
+
+  // a master that keeps running through the APB reset holds its access until the reset reaches pready
+  bit      apb_hold_in_reset = 0;
 
   always @(posedge rst_apb_n) begin
     apb_release_time = $realtime;
@@ -899,13 +923,14 @@ module vred_tb;
   initial begin
     int waits;
     int register_waits;
+    int reset_waits;
     forever begin
       wait (apb_request);
       apb_req_abandoned = 0;
       apb_req_rdata = '0;
       apb_req_slverr = 0;
       @(posedge pclk);
-      register_waits = $realtime - apb_release_time <= 10.0 ? 2 : 0;
+      register_waits = $realtime - apb_release_time <= 15.0 ? 3 : 0;
       apb_psel <= 1;
       apb_penable <= 0;
       apb_pwrite <= apb_req_write;
@@ -914,13 +939,18 @@ module vred_tb;
       @(posedge pclk);
       apb_penable <= 1;
       waits = 0;
+      reset_waits = 0;
       forever begin
         @(posedge pclk);
-        if (!rst_apb_n) begin
-          apb_req_abandoned = 1;
+        reset_waits = rst_apb_n ? 0 : reset_waits + 1;
+        if (apb_psel && apb_penable && apb_pready === 1'b1) begin
+          if (reset_waits > APB_CLEAR_EDGES) begin
+            fail($sformatf("APB access to %h completed on edge %0d after rst_apb_n fell", apb_req_addr, reset_waits));
+          end
           break;
         end
-        if (apb_pready === 1'b1) begin
+        if (!rst_apb_n && (!apb_hold_in_reset || reset_waits > APB_CLEAR_EDGES)) begin
+          apb_req_abandoned = 1;
           break;
         end
         waits++;
@@ -2064,8 +2094,309 @@ module vred_tb;
     $display("ERR_TAG %h after clearing", err_tag);
   endtask
 
+  // ordered work beside a saturated tree stream, with the bound from the first beat's transfer to res_valid
+  int starve_bound = 146;
+  int starve_stream_cycles = 2000;
+  int starve_warm_cycles = 600;
+
+  task automatic plan_trees_ahead(input int ahead);
+    int j;
+    while (plan_count - plan_next < ahead) begin
+      j = plan_synth(1, 1, 0, 0);
+      commit_job(j);
+    end
+  endtask
+
+  task automatic run_starve();
+    int ordered;
+    longint start_cycle;
+    longint start_beats;
+    longint accepted;
+    longint stream_end;
+    longint waited;
+
+    // one-beat trees on tags 1 to 127, offered back to back
+    tag_lo = 1;
+    busy_target = TAGS;
+    repeat (starve_warm_cycles) begin
+      plan_trees_ahead(4);
+      settle();
+    end
+    start_cycle = cycle;
+    start_beats = op_transfers;
+
+    ordered = plan_synth(1, 0, 0, 0);
+    job_fixed_tag[ordered] = 0;
+    commit_job(ordered);
+    while (!job_seeded[ordered] || job_next[ordered] == 0) begin
+      plan_trees_ahead(4);
+      settle();
+      if (cycle - start_cycle > starve_stream_cycles) begin
+        fail($sformatf("ordered reduction on tag 0 not accepted within %0d cycles (seeded %b, beats %0d)",
+                       starve_stream_cycles, job_seeded[ordered], job_next[ordered]));
+        break;
+      end
+    end
+    accepted = job_first_cycle[ordered];
+    $display("starve: ordered seed at cycle %0d, beat at cycle %0d", job_seed_cycle[ordered], job_first_cycle[ordered]);
+    if (job_seed_cycle[ordered] >= accepted) begin
+      fail("bench sent the ordered seed no earlier than its beat");
+    end
+
+    // the tree stream goes on well past the bound
+    stream_end = accepted + (starve_stream_cycles > 2 * starve_bound ? starve_stream_cycles : 2 * starve_bound);
+    while (cycle < stream_end) begin
+      plan_trees_ahead(4);
+      settle();
+    end
+    tree_measure(op_transfers - start_beats - (job_next[ordered] > 0 ? 1 : 0), cycle - start_cycle,
+                 "starve: one-beat trees beside the ordered reduction");
+    if (tree_figure < 0.49) begin
+      fail($sformatf("starve: the tree stream ran at %0.4f beat per cycle, so it did not fill the ring", tree_figure));
+    end
+
+    if (job_valid_cycle[ordered] == 0) begin
+      fail($sformatf("ordered reduction on tag 0 had no result %0d cycles after its beat was transferred, with the tree stream running",
+                     cycle - accepted));
+    end else begin
+      waited = job_valid_cycle[ordered] - accepted;
+      $display("starve: ordered res_valid %0d cycles after its beat was transferred (bound %0d)", waited, starve_bound);
+      if (waited > starve_bound) begin
+        fail($sformatf("ordered reduction on tag 0: res_valid %0d cycles after its beat, over the bound of %0d",
+                       waited, starve_bound));
+      end
+    end
+    wait_all(3000);
+  endtask
+
+  // seeds while every slot at the head parks, with the bounds of seed_ready's low time in that case and in any
+  int park_seed_bound = 79;
+  int seed_low_bound = 151;
+  int park_tags = 100;
+  int park_beats = 30;
+  int park_warm_cycles = 1200;
+  bit seed_watch = 0;
+  int seed_low_run = 0;
+  int seed_low_longest = 0;
+  longint seed_low_end = 0;
+
+  always @(posedge clk_core) begin
+    if (seed_watch) begin
+      if (seed_ready !== 1'b1) begin
+        seed_low_run++;
+        if (seed_low_run > seed_low_longest) begin
+          seed_low_longest = seed_low_run;
+          seed_low_end = cycle;
+        end
+      end else begin
+        seed_low_run = 0;
+      end
+    end
+  end
+
+  task automatic run_park_seed();
+    int j;
+    logic [31:0] parks_start;
+    logic [31:0] parks_end;
+    longint span_start;
+    real park_rate;
+    int longest_before;
+
+    seed_watch = 1;
+    busy_target = park_tags;
+    for (int k = 0; k < park_tags; k++) begin
+      j = plan_synth(park_beats, 0, k % 3 == 0 ? 1 : 0, 0);
+      commit_job(j);
+    end
+    while (busy_count < park_tags) begin
+      settle();
+    end
+    cycles(park_warm_cycles);
+
+    // the head parks in nearly every cycle
+    apb_value(ADDR_PARKS, parks_start, "PARKS before the seeds");
+    span_start = cycle;
+    cycles(300);
+    apb_value(ADDR_PARKS, parks_end, "PARKS before the seeds");
+    park_rate = real'(parks_end - parks_start) / real'(cycle - span_start);
+    $display("park_seed: %0d parks in %0d cycles (%0.3f per cycle), %0d seeds so far, seed_ready low for at most %0d cycles",
+             parks_end - parks_start, cycle - span_start, park_rate, seed_head, seed_low_longest);
+    if (park_rate < 0.9) begin
+      fail($sformatf("park_seed: only %0.3f parks per cycle, so the write port was not full", park_rate));
+    end
+
+    // seeds for 28 more tags
+    longest_before = seed_low_longest;
+    seed_low_longest = 0;
+    busy_target = TAGS;
+    for (int k = 0; k < TAGS - park_tags; k++) begin
+      j = plan_synth(4 + k % 4, 0, k % 2, 0);
+      commit_job(j);
+    end
+    wait_all(5000);
+    seed_watch = 0;
+    $display("park_seed: seed_ready low for at most %0d cycles with the added seeds, ending at cycle %0d (bound %0d)",
+             seed_low_longest, seed_low_end, park_seed_bound);
+    if (seed_low_longest > park_seed_bound) begin
+      fail($sformatf("seed_ready was low for %0d cycles while every slot parked, over the bound of %0d",
+                     seed_low_longest, park_seed_bound));
+    end
+    if (longest_before > seed_low_bound) begin
+      fail($sformatf("seed_ready was low for %0d cycles before the added seeds, over the bound of %0d",
+                     longest_before, seed_low_bound));
+    end
+  endtask
+
+  // an overlong tree closed by op_last, then a legal tree on another tag
+  task automatic run_tree_over();
+    int over;
+    int legal;
+    int again;
+
+    busy_target = 2;
+    over = plan_synth(TREE_LIMIT + 1, 1, 0, 0);
+    job_fixed_tag[over] = 5;
+    commit_job(over);
+    legal = plan_synth(9, 1, 1, 0);
+    job_fixed_tag[legal] = 6;
+    commit_job(legal);
+
+    wait_beats(over, TREE_LIMIT + 1, 4 * TREE_LIMIT);
+    $display("tree_over: first beat on tag 5 at cycle %0d, beat %0d with op_last at cycle %0d",
+             job_first_cycle[over], TREE_LIMIT + 1, job_last_cycle[over]);
+    wait_job(legal, 3000);
+    wait_job(over, 4 * TREE_LIMIT + 2000);
+    if (job_state[over] != DONE || job_state[legal] != DONE) begin
+      drop_all();
+    end
+    $display("tree_over: results of tags 5 and 6 at cycles %0d and %0d", job_result_cycle[over], job_result_cycle[legal]);
+    expect_tree_long_error(5);
+    clear_errors("after the overlong tree");
+
+    // tag 5 again, as a new tree
+    again = plan_synth(3, 1, 0, 0);
+    job_fixed_tag[again] = 5;
+    commit_job(again);
+    wait_job(again, 2000);
+    if (job_state[again] != DONE) begin
+      drop_all();
+    end
+  endtask
+
+  // resets that fall at chosen points of the clock cycle, with the neighbours running
+  real core_reset_offsets [5] = '{0.75, 1.15, 0.625, 0.01, 1.24};
+  real apb_reset_offsets [4] = '{4.5, 4.9, 2.5, 0.3};
+  int core_reset_hold = 8;
+  int apb_reset_hold = 3;
+
+  task automatic run_reset_edge();
+    logic [31:0] data;
+    logic slverr;
+    bit abandoned;
+    int waited;
+    logic [11:0] addr;
+
+    // core reset with results offered and the source offering, each beat with its seed
+    offers_in_reset = 1;
+    res_policy = RES_ALWAYS;
+    default_first_delay = -1;
+    foreach (core_reset_offsets[k]) begin
+      core_traffic(60, 40);
+      cycles(300);
+      waited = 0;
+      forever begin
+        @(posedge clk_core);
+        #0.01;
+        if (res_valid === 1'b1 && op_ready === 1'b1 && op_valid === 1'b1) begin
+          break;
+        end
+        waited++;
+        if (waited > 2000) begin
+          fail("reset_edge: no cycle with a result and a beat offered");
+          break;
+        end
+      end
+      #(core_reset_offsets[k] - 0.01);
+      $display("reset_edge: rst_core_n falls at %0t, %0.3f ns after a rising edge, seed_ready %b", $realtime,
+               core_reset_offsets[k], seed_ready);
+      reset_transfers = 0;
+      rst_core_n = 0;
+      repeat (core_reset_hold) @(posedge clk_core);
+      $display("reset_edge: %0d transfers completed after rst_core_n fell", reset_transfers);
+      core_reset_release();
+      @(posedge clk_core);
+      #0.01;
+      if (op_valid !== 1'b1 || seed_valid !== 1'b1) begin
+        fail("bench did not offer a beat and a seed in the first cycle after the core reset");
+      end
+      fork
+        apb_expect(ADDR_ID, ID_VALUE, "ID in the first pclk cycle after the core reset");
+        expect_ready(1, CONFIG_BOUND_NS, "reset_edge, core");
+      join
+      wait_all(5000);
+      expect_counters("reset_edge, after the core reset");
+    end
+    offers_in_reset = 0;
+
+    // APB reset while pready completes an access, the core running beside it
+    core_traffic(40, 24);
+    cycles(100);
+    apb_hold_in_reset = 1;
+    foreach (apb_reset_offsets[k]) begin
+      addr = k % 2 == 0 ? ADDR_ID : ADDR_BEATS;
+      fork
+        apb_access(0, addr, '0, data, slverr, abandoned);
+        begin
+          waited = 0;
+          forever begin
+            @(posedge pclk);
+            #0.01;
+            if (apb_pready === 1'b1) begin
+              break;
+            end
+            waited++;
+            if (waited > APB_WAIT_LIMIT) begin
+              fail($sformatf("reset_edge: read of %h never raised apb_pready", addr));
+              break;
+            end
+          end
+          #(apb_reset_offsets[k] - 0.01);
+          $display("reset_edge: rst_apb_n falls at %0t, %0.3f ns after a rising pclk edge, read of %h", $realtime,
+                   apb_reset_offsets[k], addr);
+          rst_apb_n = 0;
+        end
+      join
+      $display("reset_edge: read of %h %s, data %h pslverr %b", addr, abandoned ? "abandoned" : "completed", data, slverr);
+      if (!abandoned && (slverr !== 1'b0 || (addr == ADDR_ID && data !== ID_VALUE))) begin
+        fail($sformatf("read of %h completed at the APB reset gave %h pslverr %b", addr, data, slverr));
+      end
+      repeat (apb_reset_hold) @(posedge pclk);
+      apb_reset_release();
+      apb_expect(ADDR_ID, ID_VALUE, "ID in the first pclk cycle after the APB reset");
+      apb_expect(ADDR_CTRL, 32'h1, "CTRL after the APB reset");
+      apb_value(ADDR_BEATS, data, "BEATS after the APB reset");
+    end
+    apb_hold_in_reset = 0;
+    wait_all(5000);
+    expect_counters("reset_edge, after the APB resets");
+  endtask
+
+  function automatic void split_tests(input string list, output string names[$]);
+    int start = 0;
+    names.delete();
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (i > start) begin
+          names.push_back(list.substr(start, i - 1));
+        end
+        start = i + 1;
+      end
+    end
+  endfunction
+
   initial begin
     string name;
+    string parts[$];
     int seed;
     int monitors;
     if ($value$plusargs("test=%s", name)) begin
@@ -2081,27 +2412,44 @@ module vred_tb;
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
-    case (test)
-      "workload", "backpressure", "lone", "seed", "misuse", "tree_long": watchdog_cycles = 200000;
-      default: watchdog_cycles = 100000;
-    endcase
+    split_tests(test, parts);
+    watchdog_cycles = 0;
+    foreach (parts[i]) begin
+      case (parts[i])
+        "workload", "backpressure", "lone", "seed", "misuse", "tree_long": watchdog_cycles += 200000;
+        default: watchdog_cycles += 100000;
+      endcase
+    end
     $display("test %s, clk_core period %0.4f ns, monitors %s", test, period_ns, monitors_on ? "on" : "off");
 
+    // a run may chain several tests, named with commas between them, one after the other
     start_up();
-    case (test)
-      "special":      run_special();
-      "workload":     run_workload();
-      "tree_long":    run_tree_long();
-      "tree_short":   run_tree_short();
-      "lone":         run_lone();
-      "backpressure": run_backpressure();
-      "seed":         run_seed();
-      "reset_core":   run_reset_core();
-      "reset_apb":    run_reset_apb();
-      "apb":          run_apb();
-      "misuse":       run_misuse();
-      default:        fail($sformatf("unknown test %s", test));
-    endcase
+    foreach (parts[i]) begin
+      if (parts.size() > 1) begin
+        $display("part %s", parts[i]);
+      end
+      case (parts[i])
+        "special":      run_special();
+        "workload":     run_workload();
+        "tree_long":    run_tree_long();
+        "tree_short":   run_tree_short();
+        "lone":         run_lone();
+        "backpressure": run_backpressure();
+        "seed":         run_seed();
+        "reset_core":   run_reset_core();
+        "reset_apb":    run_reset_apb();
+        "apb":          run_apb();
+        "misuse":       run_misuse();
+        "starve":       run_starve();
+        "reset_edge":   run_reset_edge();
+        "tree_over":    run_tree_over();
+        "park_seed":    run_park_seed();
+        default:        fail($sformatf("unknown test %s", parts[i]));
+      endcase
+      if (i < parts.size() - 1) begin
+        wait_all(20000);
+      end
+    end
     finish_run(test != "misuse");
   end
 

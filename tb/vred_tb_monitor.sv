@@ -1,6 +1,10 @@
 `timescale 1ns/1ps
 
-module vred_tb_monitor (
+module vred_tb_monitor #(
+  parameter int CORE_CLEAR_EDGES = 0,
+  parameter int APB_CLEAR_EDGES = 0,
+  parameter int RELEASE_EDGES = 0
+) (
   input  logic        clk_core,
   input  logic        pclk,
   input  logic        rst_core_n,
@@ -35,7 +39,7 @@ module vred_tb_monitor (
 
   task automatic report(input string text);
     errors++;
-    $display("%0t MONITOR %s", $time, text);
+    $display("%0t MONITOR %s", $realtime, text);
     $display("BENCH FAIL");
     $error("monitor: %s", text);
   endtask
@@ -87,36 +91,105 @@ module vred_tb_monitor (
     end
   end
 
-  // nothing ready while a reset is asserted
+  // nothing ready from the edge on which a reset reaches the ports until they leave it
+  int core_reset_edges = 0;
+  int apb_reset_edges = 0;
+  int core_release_edges = RELEASE_EDGES + 2;
+  int apb_release_edges = RELEASE_EDGES + 2;
+
   task automatic check_core_reset();
-    if (enable && !rst_core_n && (op_ready !== 1'b0 || seed_ready !== 1'b0 || res_valid !== 1'b0)) begin
-      report($sformatf("handshake output not low in core reset: op_ready %b seed_ready %b res_valid %b",
-                       op_ready, seed_ready, res_valid));
+    if (enable && (op_ready !== 1'b0 || seed_ready !== 1'b0 || res_valid !== 1'b0)) begin
+      report($sformatf("handshake output not low in core reset (edge %0d after the fall, %0d after the rise): op_ready %b seed_ready %b res_valid %b",
+                       core_reset_edges, core_release_edges, op_ready, seed_ready, res_valid));
     end
   endtask
 
   task automatic check_apb_reset();
-    if (enable && !rst_apb_n && apb_pready !== 1'b0) begin
-      report($sformatf("apb_pready %b in APB reset", apb_pready));
+    if (enable && apb_pready !== 1'b0) begin
+      report($sformatf("apb_pready %b in APB reset (edge %0d after the fall, %0d after the rise)", apb_pready,
+                       apb_reset_edges, apb_release_edges));
     end
   endtask
 
-  always @(posedge clk_core or negedge clk_core) begin
-    check_core_reset();
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      core_reset_edges++;
+      core_release_edges = 0;
+    end else begin
+      core_reset_edges = 0;
+      if (core_release_edges <= RELEASE_EDGES + 1) begin
+        core_release_edges++;
+      end
+    end
+    if (core_reset_edges > CORE_CLEAR_EDGES || (rst_core_n && core_release_edges <= RELEASE_EDGES + 1)) begin
+      check_core_reset();
+    end
   end
 
-  always @(negedge rst_core_n) begin
-    #0.01;
-    check_core_reset();
+  always @(negedge clk_core) begin
+    if ((!rst_core_n && core_reset_edges >= CORE_CLEAR_EDGES) || (rst_core_n && core_release_edges <= RELEASE_EDGES)) begin
+      check_core_reset();
+    end
   end
 
-  always @(posedge pclk or negedge pclk) begin
-    check_apb_reset();
+  always @(posedge pclk) begin
+    if (!rst_apb_n) begin
+      apb_reset_edges++;
+      apb_release_edges = 0;
+    end else begin
+      apb_reset_edges = 0;
+      if (apb_release_edges <= RELEASE_EDGES + 1) begin
+        apb_release_edges++;
+      end
+    end
+    if (apb_reset_edges > APB_CLEAR_EDGES || (rst_apb_n && apb_release_edges <= RELEASE_EDGES + 1)) begin
+      check_apb_reset();
+    end
   end
 
-  always @(negedge rst_apb_n) begin
-    #0.01;
-    check_apb_reset();
+  always @(negedge pclk) begin
+    if ((!rst_apb_n && apb_reset_edges >= APB_CLEAR_EDGES) || (rst_apb_n && apb_release_edges <= RELEASE_EDGES)) begin
+      check_apb_reset();
+    end
+  end
+
+  // handshake outputs move only in the time step of their own rising clock edge; changes out of X at power-up
+  // are not counted
+  realtime core_edge_time = -1.0;
+  realtime apb_edge_time = -1.0;
+  logic [2:0] core_outputs_seen = 3'bxxx;
+  logic apb_pready_seen = 1'bx;
+  string core_output_names [3] = '{"res_valid", "seed_ready", "op_ready"};
+
+  always @(posedge clk_core) begin
+    core_edge_time = $realtime;
+  end
+
+  always @(posedge pclk) begin
+    apb_edge_time = $realtime;
+  end
+
+  always @(posedge op_ready or negedge op_ready or posedge seed_ready or negedge seed_ready
+           or posedge res_valid or negedge res_valid) begin
+    logic [2:0] now;
+    now = {op_ready, seed_ready, res_valid};
+    for (int i = 0; i < 3; i++) begin
+      if (enable && !$isunknown(core_outputs_seen[i]) && !$isunknown(now[i]) && now[i] !== core_outputs_seen[i]
+          && $realtime != core_edge_time) begin
+        report($sformatf("%s changed to %b away from a rising clk_core edge (last edge at %0t)",
+                         core_output_names[i], now[i], core_edge_time));
+      end
+    end
+    core_outputs_seen = now;
+  end
+
+  always @(posedge apb_pready or negedge apb_pready) begin
+    if (enable && !$isunknown(apb_pready_seen) && !$isunknown(apb_pready) && apb_pready !== apb_pready_seen
+        && $realtime != apb_edge_time) begin
+      report($sformatf("apb_pready changed to %b away from a rising pclk edge (last edge at %0t)",
+                       apb_pready, apb_edge_time));
+    end
+    apb_pready_seen = apb_pready;
   end
 
   // result held while stalled
