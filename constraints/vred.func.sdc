@@ -86,8 +86,10 @@ set_output_delay {*}$apb -min 0 $apb_scan_output
 
 # The chains' ends carry no data in functional mode, where the ports are static,
 # and the shift mode times them. A chain may end hundreds of microns from its port.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# Only setup is released: the hold checks stay, so that the layout flow repairs the
+# chains' first and last hops for shift, which runs on these constraints.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # resets
 # Both reset ports are asynchronous, and their synchronizers sample assertion as
