@@ -545,6 +545,13 @@ Both resets
 
 When both resets are asserted together, the core takes the reset value of CTRL as its copy after the release.
 
+At power-up the flops of the crossings' synchronizers, which have no reset, hold unknown values until their
+inputs have passed through them. Both resets must then be held together for at least 4 pclk cycles (20 ns, 16
+clk_core cycles) with both clocks running, so that every synchronizer holds the reset value of its source before
+the core asks for its copy of CTRL. With both held for only 2 or 3 cycles, a four-state simulation of the
+netlist leaves ``op_ready`` and ``seed_ready`` unknown after the release, since the core can take a copy from a
+synchronizer that was never flushed.
+
 Latency and throughput
 ----------------------
 
@@ -840,9 +847,18 @@ at 54%. With A the top's cell area, the core area is:
 
 For 2:1 the core height is the square root of half the core area, in whole rows, and the band is that height less
 two tile heights, but not less than the least band. The width is the core area over the height, on the 0.432 um
-grid. The tile's figures and the top's cell area below are measured. The top's outline figures are planned until RTL
-freeze. They come from the synthesis of
-the RTL as of 02:03 UTC, with the scheduler's clock gates and its store of 50 entries.
+grid. The tile's figures and the top's cell area below are measured. They come from the synthesis of the RTL as of
+02:03 UTC, with the scheduler's clock gates and its store of 50 entries.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL and the outlines are frozen from commit a3ffd69 on, after the changes that the first whole sign-off runs
+and the plan's second reading called for (the synchronized reset assertion, the waiting limit of ordered
+reductions and the seed gaps). The outlines are fixed in flow/tile/outline.mk (die 58.320 x 58.320 um, core from
+1.080 to 57.240 um) and flow/top/outline.mk (die 370.224 x 187.380 um, core from 2.160 to 368.064 um in x and to
+185.220 um in y); outline.py is not run again. A later change to the RTL needs a reason from a sign-off report, a
+review or a failing test, and from here CI also runs the coverage check.
 
 .. list-table::
    :header-rows: 1

@@ -56,5 +56,8 @@ export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 # estimates instead, and the tile keeps its own margin inside.
 export HOLD_SLACK_MARGIN = 8
 
+# routing: repair on extracted wires, from the layout tool's settings (TOOL_POST_ROUTE_TCL)
+export POST_DETAIL_ROUTE_TCL = $(TOOL_POST_ROUTE_TCL)
+
 # reports
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl

@@ -112,6 +112,15 @@ dict for {chain members} $chains {
       odb::dbNet_destroy $tie_net
     }
   }
-  $output_port connect $previous
+  # The port gets a buffer of its own, since the chain's last flop may also feed
+  # logic and the ports' buffers were placed before the chains existed.
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
+  set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $port_net
+  $output_port connect $port_net
+  lassign [[lindex $ordered end] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
   puts "scan: chain $chain has [llength $ordered] flops"
 }

@@ -22,6 +22,7 @@ TOP_FLOW_MAKE = MAKEFLAGS= make -f $(FLOW_HOME)/Makefile \
   TOP_TILE_LEF=$(abspath $(TOP_TILE_LEF)) TOP_TILE_LIB=$(abspath $(TOP_TILE_LIB)) \
   TOP_TILE_FAST_LIB=$(abspath $(TOP_TILE_FAST_LIB)) TOP_TILE_GDS=$(abspath $(TOP_TILE_GDS)) $(FLOW_TOOLS) \
   DONT_USE_CELLS='$(TOP_DONT_USE)' TOOL_LAYOUT_TCL=$(abspath tools/layout.tcl) \
+  TOOL_POST_ROUTE_TCL=$(abspath tools/post_route.tcl) \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 # synthesis, with the tiles as black boxes
@@ -88,7 +89,7 @@ $(TOP)/cts.done: $(TOP)/cts.hash
 final-top: $(TOP)/final.done
 
 $(TOP)/final.hash: FORCE | $(TOP)/cts.done
-	$(call hash,$(TOP)/cts.done $(TOP_TILE_GDS) $(addprefix $(TOP_FLOW)/,config.mk layer_rc.tcl),$(FLOW_TOOLS) $(TOP_DONT_USE))
+	$(call hash,$(TOP)/cts.done $(TOP_TILE_GDS) tools/post_route.tcl $(addprefix $(TOP_FLOW)/,config.mk layer_rc.tcl),$(FLOW_TOOLS) $(TOP_DONT_USE))
 
 $(TOP)/final.done: $(TOP)/final.hash
 	rm -f $(TOP_RESULTS)/[56]_* $(TOP)/final.def $(TOP)/final.v
