@@ -185,6 +185,11 @@ ci: check-tools
 	$(MAKE) early-tile
 	$(MAKE) views-tile
 	$(MAKE) early-top-synth
+	$(MAKE) final-top
+	$(MAKE) check-floorplan-top
+	signoff run signoff/vred_tile.toml --only coverage --out build/signoff/vred_tile.coverage
+	signoff run signoff/vred.toml --only coverage --out build/signoff/vred.coverage
+	$(MAKE) checks-selftest
 
 .PHONY: clean-tile
 clean-tile:
@@ -193,14 +198,37 @@ clean-tile:
 # top level
 -include flow/top/top.mk
 
-# the top's constraints on its synthesized netlist, for CI, which does not place the top
+# the project's own checks: flat timing, scan shift, four-state reset and the targets
+-include checks/checks.mk
+
+# every level from its sources to GDS, then the whole sign-off of each and the own checks,
+# which all run even when an earlier one fails
+SIGNOFF_JOBS ?= 4
+
+.PHONY: signoff
+signoff:
+	$(MAKE) final-tile views-tile
+	$(MAKE) final-top
+	status=0; \
+	signoff run signoff/vred_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/vred_tile || status=1; \
+	signoff run signoff/vred.toml -j $(SIGNOFF_JOBS) --out build/signoff/vred || status=1; \
+	$(MAKE) checks-tile || status=1; \
+	$(MAKE) checks-top || status=1; \
+	$(MAKE) checks-selftest || status=1; \
+	exit $$status
+
+# the top's constraints on its synthesized netlist
 .PHONY: early-top-synth
 early-top-synth: $(TOP)/synth/synth.v
 	signoff run signoff/vred.toml --early $(TOP)/synth/synth.v --out build/signoff/vred.early_synth
 
-# picture of the placed top
+# pictures of the placed and the routed top
 .PHONY: picture-top
-picture-top: $(TOP)/place.png
+picture-top: $(TOP)/place.png $(TOP)/final.png
+
+$(TOP)/final.png: $(TOP)/final.done
+	cd $(TOP) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=final.def PICTURE_PNG=final.png PICTURE_ROUTES=1 \
+	  PICTURE_TILE_LEF=$(abspath $(TOP_TILE_LEF)) openroad -exit $(abspath $(TOP_FLOW))/picture.tcl > picture_final.log 2>&1
 
 $(TOP)/place.png: $(TOP)/place.done
 	cd $(TOP) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=place.def PICTURE_PNG=place.png \

@@ -1112,6 +1112,9 @@ module vred_tb;
   endtask
 
   task automatic start_up();
+    // The reset reaches the logic three edges after its port falls, and what the
+    // logic holds before that is arbitrary, so its own checks wait for the release.
+    $assertoff(0, dut);
     res_ready = 1;
     #(period_ns * 3.3);
     rst_apb_n = 0;
@@ -1120,6 +1123,7 @@ module vred_tb;
     apb_reset_release();
     core_reset_release();
     expect_ready(1, CONFIG_BOUND_NS, "after start-up");
+    $asserton(0, dut);
     settle();
   endtask
 
