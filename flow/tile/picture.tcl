@@ -8,4 +8,8 @@ gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Layers/M1" visible true
 gui::set_display_controls "Layers/M5" visible true
 gui::set_display_controls "Misc/Instances/Names" visible false
-save_image -resolution 0.05 $::env(PICTURE_PNG)
+set resolution 0.05
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(PICTURE_PNG)

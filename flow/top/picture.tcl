@@ -15,4 +15,8 @@ set options {}
 foreach layer $hidden {
     lappend options -display_option [list Layers/$layer false]
 }
-save_image -resolution 0.25 {*}$options $::env(PICTURE_PNG)
+set resolution 0.25
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution {*}$options $::env(PICTURE_PNG)
