@@ -726,11 +726,16 @@ module vred_tb;
     op_mode <= 1'($urandom);
   endtask
 
+  // Until the power-up reset has cleared the ports, the design's state is arbitrary
+  // in a gate-level simulation, and what the ports show is not counted.
+  bit ports_cleared = 0;
+
   always @(posedge clk_core) begin
     cycle = cycle + 1;
     reset_edges = rst_core_n ? 0 : reset_edges + 1;
 
     if (!rst_core_n && reset_edges > CORE_CLEAR_EDGES) begin
+      ports_cleared = 1;
       if (op_valid && op_ready === 1'b1) begin
         fail($sformatf("beat transferred on edge %0d after rst_core_n fell", reset_edges));
       end
@@ -749,7 +754,7 @@ module vred_tb;
         offer_seed();
         offer_beat();
       end
-    end else begin
+    end else if (ports_cleared) begin
       // until the reset reaches the ports the logic runs on, and its transfers count
       if (in_reset && rst_core_n) begin
         in_reset = 0;
