@@ -45,3 +45,37 @@ The failures:
   synthesized and on the routed netlist, from three random starts and from all ones.
 - ``record``: runs/signoff.csv has no row for the tile yet. The figures are to be recorded once the other
   failures are cleared.
+
+Second whole run
+----------------
+
+``signoff run signoff/vred_tile.toml -j 4 --record`` at 06:38 UTC on the tile rebuilt from the committed files
+(its layout is byte for byte that of a clean clone, see own_checks), with the RTL and testbench of a3ffd69, 25
+minutes. It passed 25 checks and failed one, and wrote the tile's rows of runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack (func, SS / TT / FF)
+     - +42.4 ps / +278.7 ps / +402.3 ps
+   * - Hold slack (func, SS / TT / FF)
+     - +26.0 ps / +19.8 ps / +13.2 ps
+   * - Clock skew, latency, slew, port skew
+     - 12.2 ps, 187 ps (SS), 29.8 ps, 7.5 ps
+   * - Static IR drop (share 1%)
+     - 0.20% (1.41 mV)
+   * - Router violations, DRC violations
+     - 0, 0 (14,074 markers in rules that stock blocks break too)
+   * - Coverage of the tile's RTL (through the top's testbench)
+     - 100% of lines and branches
+   * - Mutants, all and control
+     - 27 of 30, 18 of 20 (90% and 90%)
+
+It failed ``gatesim`` again, now for another reason: with the reset's assertion synchronized (692bf96), the reset
+reaches the logic three edges after its port falls, and the scheduler's assertions judged the random start state
+before that (``vred_sched_tree.sv:958: ... level pair of two trees`` at 1000 ps). The testbench now turns the
+design's assertions off until the power-up reset is released (fafeefb) and counts the ports only once the reset
+has cleared them (aa78d84). With both changes, ``signoff run signoff/vred_tile.toml --only gatesim`` passed 24 of 24
+runs on the synthesized and the routed netlist, from three random starts and from all ones (aa78d84, 11 minutes).

@@ -1,0 +1,69 @@
+Own checks on the routed levels
+===============================
+
+``make checks-tile checks-top`` and ``make checks-selftest`` on the routed tile and the routed top of fafeefb
+(the top's layout inputs are those of 9c7540c), 3 threads. The checks and their bars are described in
+checks/README.rst.
+
+Results
+-------
+
+::
+
+    all 4 chains shift
+    ok    SLVT 208 of 12269 standard cells, 1.7% by count (at most 28%), 1.7% by area
+    ok    utilization 59.7% by the synthesized cells with scan flops, 65.7% by all cells in the layout, ...
+    ok    slice registers within 1 um of their sites: 2987 of 2987 (100.0%, at least 95%), ...
+    checks-tile passed
+    ok    setup WNS +43.1 ps, TNS 0.0 ps, mode func, slow corner (bar +0.0 ps)
+    ok    hold WNS +9.0 ps, TNS 0.0 ps, mode func, fast corner (bar +0.0 ps)
+    ok    setup WNS +5460.5 ps, TNS 0.0 ps, mode shift, slow corner (bar +0.0 ps)
+    ok    hold WNS +9.0 ps, TNS 0.0 ps, mode shift, fast corner (bar +0.0 ps)
+    port registers of clk_core: 1794, insertion delay 426.7 to 449.6 ps, skew 22.9 ps, slow corner
+    port registers of clk_core: 1794, insertion delay 268.4 to 284.9 ps, skew 16.6 ps, fast corner
+    all 40 chains shift
+    ok    op_ready: known on all 64 clk_core cycles after the release, 1 at the end
+    ...   (seed_ready, res_valid, ld_out_valid, apb_pready, apb_pslverr likewise, netlist and RTL)
+    ok    SLVT 3136 of 111471 standard cells, 2.8% by count (at most 28%), 2.2% by area
+    ok    utilization 54.2% by the synthesized cells with scan flops, 60.5% by all cells in the layout, of 30441 um2 free
+    ok    channels between the south row's tiles: 4.32, 4.32, 4.32 um (at most 10)
+    ok    outline: core 365.90 x 183.06 um, aspect 2.00 (1.8 to 2.2), die 370.22 x 187.38 um
+    ok    slice registers within 1 um of their sites: 1605 of 1605 (100.0%, at least 95%), ...
+    checks-top passed
+
+Flat timing took 15 to 17 s a session in the layout tool's timer, the top's scan shift 7.2 s and the reset
+simulation of the netlist 2.0 s, both in the simulator's four-state mode. The tile's registers are clocked 405 to
+438 ps into the tree at the slow corner, 10 to 30 ps before the top's own (425 to 451 ps).
+
+Self-test
+---------
+
+``checks-selftest`` passed in 38 s: each check failed on its bad input.
+
+::
+
+    selftest timing: fails as it must: MISS  setup WNS +43.1 ps, ... (bar +1000.0 ps)
+    selftest scan: fails as it must: ERROR: .../scan_shift_tb.sv:86: 1 of 4 chains do not shift
+    selftest reset: fails as it must: MISS  op_ready: x on 64 of 64 clk_core cycles after the release, first in cycle 0
+    selftest slices: fails as it must: MISS  slice registers within 1 um of their sites: 2688 of 2987 (90.0%, ...)
+    selftest slvt: fails as it must: MISS  SLVT 4107 of 12269 standard cells, 33.5% by count (at most 28%), ...
+    selftest utilization: fails as it must: MISS  utilization 59.7% ... (bar 70%)
+    selftest channel: fails as it must: MISS  channels between the south row's tiles: 4.32, 4.32, 10.32 um (at most 10)
+    selftest outline: fails as it must: MISS  outline: core 365.90 x 183.06 um, aspect 2.00 (2.5 to 3.0), ...
+
+Earlier findings
+----------------
+
+On an earlier routed top (the layout before the repair on extracted wires) flat timing missed hold by 9.4 ps at
+the fast corner, from ``ld_in_data`` into ``u_ldpass.out_data`` and ``u_seed.s1_data``, registers clocked about
+55 ps after the mean arrival that the input budgets count from. The repair on extracted wires with 3 ps of hold
+margin closed it (+9.0 ps above).
+
+On the placed top of the trial netlist, a four-state simulation of a power-up with both resets held for 2 or 3
+cycles left ``op_ready`` and ``seed_ready`` unknown after the release: the core took its copy of CTRL from a
+synchronizer that no reset clears and that had not yet been flushed. The specification now requires both resets
+held together for 4 pclk cycles at power-up, and the check applies that length. A two-state run from a random
+start on that netlist left ``op_ready`` at 0 for 5 us in one seed of 16; the two-state runs on the routed netlist
+did not finish within 120 s, so there is no count for it.
+
+The port-register clock spread has no bar of its own; sign-off's port skew check judges it.
