@@ -3,7 +3,7 @@ Directed runs for the plan's second reading
 
 Four cases found by reading the plan (rows R17 to R20 of the review table and the note under it) were written as
 directed runs and a monitor from the specification, and run on the committed RTL of e8f5ef2 before any change,
-then on the RTL of 692bf96 and 8fd33c2. Verilator 5.046 unless noted; Poppy gave the same results.
+then on the RTL of 692bf96 and 8fd33c2. Verilator 5.046 unless noted; the four-state simulator gave the same results.
 
 Before the changes
 ------------------
