@@ -1124,7 +1124,8 @@ module vred_tb;
     #(period_ns * 3.3);
     rst_apb_n = 0;
     rst_core_n = 0;
-    repeat (8) @(posedge clk_core);
+    // the specification's power-up rule: both resets together for 4 pclk cycles
+    repeat (5) @(posedge pclk);
     apb_reset_release();
     core_reset_release();
     expect_ready(1, CONFIG_BOUND_NS, "after start-up");
