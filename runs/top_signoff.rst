@@ -37,7 +37,11 @@ clocks, sdc, constrained and exceptions were then started on their own (``--only
 figures above come from the clean clone's run of the same draw. The run wrote no record, so runs/signoff.csv has
 no rows for the top.
 
-Open: size (pending), ir (VDD 0.02 points over the top's share, pending) and gatesim.
+Open: size (pending), ir (VDD 0.02 points over the top's share, pending), gatesim (below) and drc, which had not
+finished when these records were written. In the first 46 of its 145 windows, the deck's markers fell in the
+rules that the tile's clean run also shows (V4.M5.AUX.2, V2.M3.AUX.2, LIG.S.4-5, M4.S.5 and others) and in some
+that it does not: V5.M6.AUX.2 (19,070), V7.M8.AUX.2 (2,231), M5.S.5 (1,346), M4.W.5 (66), M5.W.5 (20), M4.S.2 (12),
+M3.A.1 (7) and M3.W.1 (5). Which of these sign-off judges was not read, since the check had not ended.
 
 Gate-level simulation
 ---------------------
@@ -50,7 +54,16 @@ all-ones start, and passed from seed 2::
 
 With the synchronized reset assertion, the result port's flop keeps its start value until the reset reaches it
 three edges after its port falls, and the testbench took that value as a transfer. Its scoreboard now counts
-transfers only once the power-up reset has cleared the ports (aa78d84).
+transfers only once the power-up reset has cleared the ports (aa78d84). A run of ``--only gatesim`` on that
+testbench passed the 12 runs of the synthesized netlist and failed the routed netlist's from one random start::
+
+    fail final/test=special: fails from seed1: BENCH FAIL, after: 67000 ERROR [special] after start-up: op_ready 0
+    seed_ready 0 after 50.0 ns
+
+The testbench held both resets for 8 clk_core cycles at start-up, shorter than the specification's power-up rule
+(4 pclk cycles), so the core took its copy of CTRL from a synchronizer that had not been flushed, as the own
+four-state check had shown on a short reset. The testbench now holds both resets for 5 pclk cycles (the commit
+after c16d02a). @GATESIM_AFTER@
 
 IR drop
 -------
