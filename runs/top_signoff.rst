@@ -37,7 +37,7 @@ clocks, sdc, constrained and exceptions were then started on their own (``--only
 figures above come from the clean clone's run of the same draw. The run wrote no record, so runs/signoff.csv has
 no rows for the top.
 
-Open: size (pending), ir (VDD 0.02 points over the top's share, pending), gatesim (below) and drc, which had not
+Open: size (pending), ir (VDD 0.02 points over the top's share, pending) and drc, which had not
 finished when these records were written. In the first 46 of its 145 windows, the deck's markers fell in the
 rules that the tile's clean run also shows (V4.M5.AUX.2, V2.M3.AUX.2, LIG.S.4-5, M4.S.5 and others) and in some
 that it does not: V5.M6.AUX.2 (19,070), V7.M8.AUX.2 (2,231), M5.S.5 (1,346), M4.W.5 (66), M5.W.5 (20), M4.S.2 (12),
@@ -62,8 +62,9 @@ testbench passed the 12 runs of the synthesized netlist and failed the routed ne
 
 The testbench held both resets for 8 clk_core cycles at start-up, shorter than the specification's power-up rule
 (4 pclk cycles), so the core took its copy of CTRL from a synchronizer that had not been flushed, as the own
-four-state check had shown on a short reset. The testbench now holds both resets for 5 pclk cycles (the commit
-after c16d02a). @GATESIM_AFTER@
+four-state check had shown on a short reset. The testbench now holds both resets for 5 pclk cycles (adc04b5). With it
+``signoff run signoff/vred.toml --only gatesim`` passed 24 of 24 runs on the synthesized and the routed netlist,
+from three random starts and from all ones (16 minutes).
 
 IR drop
 -------
