@@ -33,8 +33,11 @@ to the cells' and blocks' pins; the kit has no LVS deck), electrical, parasitics
 coverage, macros, bench, power (each tile at the 4.558 mW of its own run, each SRAM at 4 mW), routing.
 The whole run was stopped at 09:12 UTC after two hours, when its DRC had checked 63 of 145 windows and its
 mutant draw 11 of 50 mutants; at that pace both would have run past the end of the working session. DRC, rtl,
-clocks, sdc, constrained and exceptions were then started on their own (``--only``, 10 jobs), and the mutant
-figures above come from the clean clone's run of the same draw. The run wrote no record, so runs/signoff.csv has
+clocks, sdc, constrained and exceptions were then started on their own (``--only``, 10 jobs); that run was
+stopped at 09:55 with 79 DRC windows done and none of the other checks reported. The mutant figures above come
+from the clean clone's run of the same draw. On the layout before this one (same constraints, sign-off's layout
+checks at 06:21), clocks (16 of 16), sdc (21 of 21), constrained (19 of 19) and exceptions (3 of 3) passed; the
+rtl check was not run at the top. The run wrote no record, so runs/signoff.csv has
 no rows for the top.
 
 Open: size (pending), ir (VDD 0.02 points over the top's share, pending) and drc, which had not
