@@ -22,7 +22,8 @@ and its GDS.
    * - Coverage of lines and branches
      - 99.2% and 99.5% (``--only coverage`` on a clean clone of f1141ac, same RTL)
    * - Mutants caught, all and control
-     - 23 of 30 and 13 of 20 (``--only mutants`` on a clean clone of f1141ac, same RTL and draw)
+     - 23 of 30 and 14 of 20 (``--only mutants`` with the testbench of adc04b5; 13 of 20 on a clean clone of
+       f1141ac, same RTL and draw)
 
 Checks
 ------
@@ -35,7 +36,7 @@ The whole run was stopped at 09:12 UTC after two hours, when its DRC had checked
 mutant draw 11 of 50 mutants; at that pace both would have run past the end of the working session. DRC, rtl,
 clocks, sdc, constrained and exceptions were then started on their own (``--only``, 10 jobs); that run was
 stopped at 09:55 with 79 DRC windows done and none of the other checks reported. The mutant figures above come
-from the clean clone's run of the same draw. On the layout before this one (same constraints, sign-off's layout
+from a run of that check alone. On the layout before this one (same constraints, sign-off's layout
 checks at 06:21), clocks (16 of 16), sdc (21 of 21), constrained (19 of 19) and exceptions (3 of 3) passed; the
 rtl check was not run at the top. The run wrote no record, so runs/signoff.csv has
 no rows for the top.
