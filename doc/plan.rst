@@ -683,7 +683,8 @@ tag, and checks the port rules with protocol monitors. A run is chosen with ``+t
 the monitors off for the misuse run, ``+cases=DIR`` names the vector folder and ``+seed=N`` the random seed.
 A run may chain several of the tests below, named with commas between them (``+test=tree_long,tree_over``), one
 after the other in one simulation. The sign-off takes twelve runs at most, so the project's list chains
-``tree_long`` with ``tree_over``, ``reset_core`` with ``reset_edge`` and ``park_seed`` with ``starve``.
+``tree_long`` with ``tree_over`` and ``tree_deep``, ``tree_short`` with ``tree_store``, ``backpressure`` with
+``done_drain``, ``reset_core`` with ``reset_edge``, ``apb`` with ``scan_run`` and ``park_seed`` with ``starve``.
 ``park_seed`` must come first: after ``starve`` it no longer fills the park write port (0.487 parks per cycle)
 and fails its own check on that.
 
@@ -727,7 +728,9 @@ and fails its own check on that.
      - Register map, ``ENABLE``, counters, 74 reductions round robin that must park
    * - ``misuse``
      - Each misuse of the list on every tag that it can occur on, with legal traffic between, two misuses in
-       one cycle, clearing ERR and the first capture in ERR_TAG
+       one cycle, clearing ERR and the first capture in ERR_TAG. A tree reduction of 4,096 beats on tag 69
+       carries no ``op_last``, and its beat with ``op_last`` follows its result and must be reported as
+       ``NO_FIRST``.
    * - ``starve``
      - One-beat tree reductions back to back on tags 1 to 127 with the result port always ready, and after 600
        cycles a one-beat ordered reduction on tag 0 whose seed is present. Its ``res_valid`` must rise within the
@@ -751,6 +754,25 @@ and fails its own check on that.
        cycle, then seeds and reductions for the other 28 tags. ``seed_ready`` must stay within the bound for
        every slot parking while the added seeds wait, and within the general bound before them (see the seed
        port).
+   * - ``tree_deep``
+     - A core reset, which restarts the schedule count, then a tree reduction of 4,096 beats and one of 1,025
+       beats whose last beat comes 7,000 cycles after its first. The level-11 value of the second reduction then
+       waits in the second entry of its level, beside the last pair of the first, and moves to the leftover
+       store when the last beat is accepted.
+   * - ``tree_store``
+     - Ten one-beat tree reductions, a 12-beat one whose last beat comes 400 cycles late, and 38 more of one
+       beat, all with their seeds held back until every entry of the leftover store is taken. The seed of the
+       reduction at place 19 of the finishing order is then sent first, and the others follow in order. The
+       seeds come after the first beats, which the block accepts (see tags).
+   * - ``done_drain``
+     - With ``res_ready`` low, nine ordered reductions on odd tags fill the result FIFO, and a reduction on tag
+       122 is then parked as done, alone in the even half of the drain list. It must be drained once
+       ``res_ready`` rises.
+   * - ``scan_run``
+     - Capture mode (``scan_mode`` at 1, ``scan_en`` at 0) after the normal start-up, with register accesses,
+       ``ENABLE`` off and on, traffic and the counters, then both resets pulsed in capture mode and traffic
+       again, and ``scan_mode`` back at 0 at the end. While ``scan_mode`` is 1 the monitors do not check the
+       cycles after a release, because the bypass takes the ports out of reset on the first edge.
 
 The coverage of the runs is given with the sign-off runs in the README.
 

@@ -163,6 +163,7 @@ module vred_tb;
     .rst_core_n  (rst_core_n),
     .rst_apb_n   (rst_apb_n),
     .enable      (monitors_on),
+    .bypass      (scan_mode),
     .op_valid    (op_valid),
     .op_ready    (op_ready),
     .op_tag      (op_tag),
@@ -268,6 +269,8 @@ module vred_tb;
   bit          job_hold [JOBS];
   int          job_first_delay [JOBS];
   int          job_seed_after [JOBS];
+  bit          job_seed_hold [JOBS];
+  bit          job_no_last [JOBS];
   int          job_late_beat [JOBS];
   int          job_late_at [JOBS];
   int          job_tree_seq [JOBS];
@@ -408,6 +411,8 @@ module vred_tb;
     job_hold[j] = 0;
     job_first_delay[j] = default_first_delay;
     job_seed_after[j] = 0;
+    job_seed_hold[j] = 0;
+    job_no_last[j] = 0;
     job_late_beat[j] = 0;
     job_late_at[j] = 0;
     job_next[j] = 0;
@@ -607,7 +612,9 @@ module vred_tb;
     job_seeded[seed_offer_job] = 1;
     job_seed_cycle[seed_offer_job] = cycle;
     seed_offer_job = -1;
-    seed_head++;
+    while (seed_head < seed_tail && job_seeded[seed_queue[seed_head]]) begin
+      seed_head++;
+    end
   endtask
 
   task automatic activate();
@@ -653,18 +660,28 @@ module vred_tb;
     return job_seed_after[j] == 0 || (job_next[j] > 0 && cycle + 1 >= job_first_cycle[j] + job_seed_after[j]);
   endfunction
 
+  // a held seed lets the seeds queued behind it go first
+  function automatic int next_seed();
+    int q;
+    q = seed_head;
+    while (q < seed_tail && (job_seeded[seed_queue[q]] || job_seed_hold[seed_queue[q]])) begin
+      q++;
+    end
+    return q < seed_tail && seed_due(seed_queue[q]) ? seed_queue[q] : -1;
+  endfunction
+
   task automatic offer_seed();
     int j;
     if (seed_offer_job >= 0 || seed_offer_inject) begin
       return;
     end
+    j = next_seed();
     if (inject_seed) begin
       seed_offer_inject = 1;
       seed_valid <= 1;
       seed_data <= inject_seed_data;
       seed_tag <= inject_seed_tag;
-    end else if (seed_head < seed_tail && seed_due(seed_queue[seed_head])) begin
-      j = seed_queue[seed_head];
+    end else if (j >= 0) begin
       seed_offer_job = j;
       seed_valid <= 1;
       seed_data <= job_seed[j];
@@ -714,7 +731,7 @@ module vred_tb;
           // op_mode counts on first beats only, so later beats carry noise there
           op_mode <= job_next[j] == 0 ? job_tree[j] : 1'($urandom);
           op_first <= job_next[j] == 0;
-          op_last <= job_next[j] == job_beats[j] - 1;
+          op_last <= job_next[j] == job_beats[j] - 1 && !job_no_last[j];
           return;
         end
       end
@@ -2099,6 +2116,22 @@ module vred_tb;
     if (beats_total - beats_before != TREE_LIMIT + 2) begin
       fail("bench lost beats of the overlong tree");
     end
+
+    // an overlong tree whose result leaves before its beat with op_last, which then finds the tag idle
+    j = plan_synth(TREE_LIMIT, 1, 0, 1);
+    job_fixed_tag[j] = 69;
+    job_no_last[j] = 1;
+    commit_job(j);
+    wait_job(j, 4 * TREE_LIMIT + 2000);
+    wait_all(5000);
+    apb_expect(ADDR_ERR, 32'h0, "4,096 beats without op_last");
+    inject_beat(69, 0, 0, 1);
+    expect_error(6'b000100, 2, 69, "NO_FIRST, op_last after the overlong tree's result");
+    clear_errors("NO_FIRST after the overlong tree");
+    j = plan_synth(2, 0, 0, 0);
+    job_fixed_tag[j] = 69;
+    commit_job(j);
+    wait_job(j, 2000);
     expect_counters("after misuse, dropped beats included");
     apb_value(ADDR_ERR_TAG, err_tag, "ERR_TAG at the end");
     $display("ERR_TAG %h after clearing", err_tag);
@@ -2391,6 +2424,154 @@ module vred_tb;
     expect_counters("reset_edge, after the APB resets");
   endtask
 
+  // one-beat trees whose seeds are held fill the leftover store and the finishing order
+  int store_front_trees = 10;
+  int store_back_trees = 38;
+  int store_mid_position = 19;
+
+  task automatic run_tree_store();
+    int j;
+    int split;
+    int first_tree;
+    int mid_tree;
+
+    busy_target = TAGS;
+    first_tree = plan_count;
+    for (int k = 0; k < store_front_trees; k++) begin
+      j = plan_synth(1, 1, k % 3 == 1 ? 3 : 0, 0);
+      job_seed_after[j] = 1;
+      job_seed_hold[j] = 1;
+      commit_job(j);
+    end
+
+    // leftovers at levels 3 and 4, the upper one waiting in its level when the last beat comes
+    split = plan_synth(12, 1, 1, 0);
+    job_seed_after[split] = 1;
+    job_seed_hold[split] = 1;
+    job_late_beat[split] = 11;
+    job_late_at[split] = 400;
+    commit_job(split);
+
+    for (int k = 0; k < store_back_trees; k++) begin
+      j = plan_synth(1, 1, k % 4 == 2 ? 1 : 0, 0);
+      job_seed_after[j] = 1;
+      job_seed_hold[j] = 1;
+      commit_job(j);
+    end
+    wait_beats(plan_count - 1, 1, 4000);
+    cycles(400);
+    for (int k = first_tree; k < plan_count; k++) begin
+      if (job_result[k]) begin
+        fail($sformatf("tree_store: job %0d finished before its seed", k));
+        break;
+      end
+    end
+
+    // a tree in the middle of the finishing order goes first, then the rest in order
+    mid_tree = first_tree + store_mid_position;
+    settle();
+    job_seed_hold[mid_tree] = 0;
+    wait_job(mid_tree, 1000);
+    cycles(50);
+    settle();
+    for (int k = first_tree; k < plan_count; k++) begin
+      job_seed_hold[k] = 0;
+    end
+    wait_all(5000);
+  endtask
+
+  // a 1,025-beat tree whose top leftover waits at level 11 beside the last pair of a 4,096-beat tree
+  int deep_late = 7000;
+
+  task automatic run_tree_deep();
+    int full;
+    int deep;
+
+    // the schedule count runs from the core reset, so a reset here fixes where the rare level-11 combine
+    // slots fall against the two trees
+    busy_target = 2;
+    settle();
+    wait_all(5000);
+    core_reset_assert();
+    cycles(6);
+    core_reset_release();
+    expect_ready(1, CONFIG_BOUND_NS, "tree_deep, after the core reset");
+    full = plan_synth(TREE_LIMIT, 1, 0, 1);
+    commit_job(full);
+    deep = plan_synth(1025, 1, 1, 1);
+    job_late_beat[deep] = 1024;
+    job_late_at[deep] = deep_late;
+    commit_job(deep);
+    wait_job(full, 8 * TREE_LIMIT);
+    wait_job(deep, 8 * 1025 + deep_late);
+    wait_all(5000);
+  endtask
+
+  // a done result drained alone from the even half of the tag space
+  task automatic run_done_drain();
+    int j;
+    int last;
+
+    settle();
+    wait_all(5000);
+    busy_target = 16;
+    res_policy = RES_LOW;
+    for (int k = 0; k < 9; k++) begin
+      j = plan_synth(1 + k % 2, 0, 0, 0);
+      job_fixed_tag[j] = 2 * k + 1;
+      commit_job(j);
+    end
+    cycles(400);
+    last = plan_synth(2, 0, 1, 0);
+    job_fixed_tag[last] = 122;
+    commit_job(last);
+    wait_beats(last, 2, 2000);
+    cycles(300);
+    settle();
+    res_policy = RES_ALWAYS;
+    wait_job(last, 2000);
+    wait_all(2000);
+  endtask
+
+  // capture mode: scan_mode high with scan_en low, so every reset comes straight from its port
+  task automatic run_scan();
+    settle();
+    wait_all(5000);
+    scan_mode = 1;
+    cycles(8);
+    apb_expect(ADDR_ID, ID_VALUE, "ID in capture mode");
+    apb_set(ADDR_CTRL, 32'h0, "CTRL disable in capture mode");
+    apb_expect(ADDR_CTRL, 32'h0, "CTRL read back in capture mode");
+    expect_ready(0, CTRL_BOUND_NS, "CTRL disable in capture mode");
+    apb_set(ADDR_CTRL, 32'h1, "CTRL enable in capture mode");
+    expect_ready(1, CTRL_BOUND_NS, "CTRL enable in capture mode");
+    core_traffic(30, 12);
+    wait_all(5000);
+    cycles(50);
+    expect_counters("capture mode");
+
+    // both resets pulsed in capture mode, then traffic again
+    core_reset_assert();
+    apb_reset_assert();
+    repeat (4) @(posedge pclk);
+    apb_reset_release();
+    core_reset_release();
+    expect_ready(1, CONFIG_BOUND_NS, "after the resets in capture mode");
+    apb_expect(ADDR_ID, ID_VALUE, "ID after the resets in capture mode");
+    apb_expect(ADDR_CTRL, 32'h1, "CTRL after the resets in capture mode");
+    apb_expect(ADDR_BEATS, 32'h0, "BEATS after the resets in capture mode");
+    core_traffic(20, 12);
+    wait_all(5000);
+    cycles(50);
+    expect_counters("after the resets in capture mode");
+
+    settle();
+    scan_mode = 0;
+    cycles(8);
+    core_traffic(20, 12);
+    wait_all(5000);
+  endtask
+
   function automatic void split_tests(input string list, output string names[$]);
     int start = 0;
     names.delete();
@@ -2454,6 +2635,10 @@ module vred_tb;
         "reset_edge":   run_reset_edge();
         "tree_over":    run_tree_over();
         "park_seed":    run_park_seed();
+        "tree_store":   run_tree_store();
+        "tree_deep":    run_tree_deep();
+        "done_drain":   run_done_drain();
+        "scan_run":     run_scan();
         default:        fail($sformatf("unknown test %s", parts[i]));
       endcase
       if (i < parts.size() - 1) begin

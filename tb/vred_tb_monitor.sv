@@ -10,6 +10,7 @@ module vred_tb_monitor #(
   input  logic        rst_core_n,
   input  logic        rst_apb_n,
   input  logic        enable,
+  input  logic        bypass,
   input  logic        op_valid,
   input  logic        op_ready,
   input  logic [6:0]  op_tag,
@@ -91,7 +92,8 @@ module vred_tb_monitor #(
     end
   end
 
-  // nothing ready from the edge on which a reset reaches the ports until they leave it
+  // nothing ready from the edge on which a reset reaches the ports until they leave it. In capture mode
+  // (bypass) the ports leave reset on the first edge after the release, so that window is not checked.
   int core_reset_edges = 0;
   int apb_reset_edges = 0;
   int core_release_edges = RELEASE_EDGES + 2;
@@ -121,13 +123,13 @@ module vred_tb_monitor #(
         core_release_edges++;
       end
     end
-    if (core_reset_edges > CORE_CLEAR_EDGES || (rst_core_n && core_release_edges <= RELEASE_EDGES + 1)) begin
+    if (core_reset_edges > CORE_CLEAR_EDGES || (rst_core_n && core_release_edges <= RELEASE_EDGES + 1 && !bypass)) begin
       check_core_reset();
     end
   end
 
   always @(negedge clk_core) begin
-    if ((!rst_core_n && core_reset_edges >= CORE_CLEAR_EDGES) || (rst_core_n && core_release_edges <= RELEASE_EDGES)) begin
+    if ((!rst_core_n && core_reset_edges >= CORE_CLEAR_EDGES) || (rst_core_n && core_release_edges <= RELEASE_EDGES && !bypass)) begin
       check_core_reset();
     end
   end
@@ -142,13 +144,13 @@ module vred_tb_monitor #(
         apb_release_edges++;
       end
     end
-    if (apb_reset_edges > APB_CLEAR_EDGES || (rst_apb_n && apb_release_edges <= RELEASE_EDGES + 1)) begin
+    if (apb_reset_edges > APB_CLEAR_EDGES || (rst_apb_n && apb_release_edges <= RELEASE_EDGES + 1 && !bypass)) begin
       check_apb_reset();
     end
   end
 
   always @(negedge pclk) begin
-    if ((!rst_apb_n && apb_reset_edges >= APB_CLEAR_EDGES) || (rst_apb_n && apb_release_edges <= RELEASE_EDGES)) begin
+    if ((!rst_apb_n && apb_reset_edges >= APB_CLEAR_EDGES) || (rst_apb_n && apb_release_edges <= RELEASE_EDGES && !bypass)) begin
       check_apb_reset();
     end
   end
