@@ -29,8 +29,10 @@ add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 3
 
 # srams
 # The SRAM's supply pins are M4 bars across its width: M5 straps cross them and rise to M8.
+# Each SRAM draws its 4 mW through the via stacks where these straps meet M8, and those stacks
+# set most of its own drop, so the straps stand every 0.96 um rather than every 1.92.
 define_pdn_grid -name srams -macro -cells fakeregfile_128x64 -voltage_domains CORE \
   -halo {1.08 1.08 1.08 1.08} -grid_over_boundary
-add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.92 -offset 0.96
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 0.96 -offset 0.96
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 3
