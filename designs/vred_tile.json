@@ -49,14 +49,14 @@
     "plusargs": [
       "+test=special",
       "+test=workload",
-      "+test=tree_long,tree_over",
-      "+test=tree_short",
+      "+test=tree_long,tree_over,tree_deep",
+      "+test=tree_short,tree_store",
       "+test=lone",
-      "+test=backpressure",
+      "+test=backpressure,done_drain",
       "+test=seed",
       "+test=reset_core,reset_edge",
       "+test=reset_apb",
-      "+test=apb",
+      "+test=apb,scan_run",
       "+test=park_seed,starve",
       "+test=misuse +monitors=0"
     ]

@@ -1,5 +1,5 @@
 name,figure,value
-vred_tile,bench_cycles,6551
+vred_tile,bench_cycles,6611
 vred_tile,bench_lone_cycles_per_beat,72
 vred_tile,bench_lone_latency_excess_cycles,7
 vred_tile,bench_ordered_beats_per_cycle,1
@@ -11,7 +11,7 @@ vred_tile,excepted_endpoints,0
 vred_tile,exceptions,2
 vred_tile,hold_slack_ns,0.013242
 vred_tile,period_ns,1.25
-vred_tile,power_mw,4.55836
+vred_tile,power_mw,4.55237
 vred_tile,setup_slack_ns,0.042444
 vred_tile,synth_cells,10182
 vred_tile,timed_endpoints,12700
