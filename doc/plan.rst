@@ -882,6 +882,15 @@ reductions and the seed gaps). The outlines are fixed in flow/tile/outline.mk (d
 185.220 um in y); outline.py is not run again. A later change to the RTL needs a reason from a sign-off report, a
 review or a failing test, and from here CI also runs the coverage check.
 
+One change was made after the freeze. Sign-off's comparison of the top's routed netlist with its RTL failed on
+5,576 of 28,229 registers, all behind the level buffers of ``vred_sched_tree``. Their control bits were unpacked
+arrays of two and three dimensions, which the comparison's reader stored with entry e at bit 2 - e of one word per
+level, while synthesis named each register by its entry, so registers of entry 0 were paired with those of entry 2.
+A simulation of the module's RTL, that reading and its synthesized netlist side by side from reset (16 runs of
+20,000 cycles) found the reading equal to the RTL in every run, and the netlist equal in 14. In the other two, free
+random inputs made the partner search read past the end of the 50-entry store, where the RTL holds x and the netlist
+any value. The control bits now keep their entries in packed dimensions, which every reader orders alike.
+
 .. list-table::
    :header-rows: 1
    :widths: 26 24 50

@@ -275,15 +275,18 @@ module vred_sched_tree #(
   end
 
   // level buffers; entries stay in place and an age order picks the oldest
-  logic        level_valid [LEVELS][DEPTH];
-  logic        level_moved [LEVELS][DEPTH];
-  logic [6:0]  level_tag [LEVELS][DEPTH];
-  logic [63:0] level_value [LEVELS][DEPTH];
-  logic        level_null [LEVELS][DEPTH];
-  logic [4:0]  level_flags [LEVELS][DEPTH];
-  logic        level_first [LEVELS][DEPTH];
-  logic [3:0]  level_next [LEVELS][DEPTH];
-  logic        level_older [LEVELS][DEPTH][DEPTH];
+  // The registered control bits keep their entries in packed dimensions, so that entry e is bit e
+  // for every tool. Unpacked, one reader put entry e at bit DEPTH-1-e, and a comparison that pairs
+  // registers by name then took entry 0 for entry 2.
+  logic [DEPTH-1:0]            level_valid [LEVELS];
+  logic [DEPTH-1:0]            level_moved [LEVELS];
+  logic [6:0]                  level_tag [LEVELS][DEPTH];
+  logic [63:0]                 level_value [LEVELS][DEPTH];
+  logic                        level_null [LEVELS][DEPTH];
+  logic [4:0]                  level_flags [LEVELS][DEPTH];
+  logic [DEPTH-1:0]            level_first [LEVELS];
+  logic [DEPTH-1:0][3:0]       level_next [LEVELS];
+  logic [DEPTH-1:0][DEPTH-1:0] level_older [LEVELS];
 
   // the two oldest entries that stay at their level form the pair
   logic       pair_ok [LEVELS];
