@@ -12,6 +12,10 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   # Scan shift is off in functional use. The layout flow leaves scan_en free,
   # so that the shift paths get their hold repair there too.
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # The layout's repairs split wide nets into trees. Without a limit, one layout
+  # left 275 scan enable pins on one driver, 10% over the slew limit once routed.
+  set_max_fanout 32 [current_design]
 }
 # The reset bypass is off in functional use, and only the shift mode times it.
 set_case_analysis 0 [get_ports scan_mode]

@@ -2,6 +2,34 @@
 # again once the tree is built, before setup and hold are repaired
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
+
+# Placement's and timing repair's buffer removal may take an input port's buffer
+# away (rst_core_n lost its own in one layout), so every input port that drives
+# logic gets a buffer beside the pin, kept from later repairs. An inverter serves
+# as well.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} continue
+  set buffered 0
+  foreach load $loads {
+    if {[regexp {^(BUF|HB|INV)} [[[$load getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+  }
+  if {$buffered} continue
+  set pin [$port getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+    -location [list $x $y] -buffer_name port_buffer -net_name port_net]
+  set_dont_touch $buffer
+  puts "port buffer: [$port getName]"
+}
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
