@@ -962,15 +962,15 @@ every 5.4 um for each net) and M9 (2.0 um straps every 6.48 um for each net), th
 from M5 to M8 leave M6 and M7 free. The mesh drops onto the tiles' M5 straps and onto M5 straps at a pitch of 0.96
 um over each SRAM's M4 supply bars. Each SRAM draws its 4 mW through the via stacks where those straps meet M8. At a
 pitch of 1.92 um the static analysis put the east SRAM's supply pin 14.1 mV low, against at most 9.4 mV for the
-cells around it, so the pitch was halved to double the stacks. The M9 straps are the block's supply pins. The analysis takes the supply from
-pads of 16 um every 50 um on each rail, with the VDD and VSS pads offset by 25 um (planned, until the chip's bump
-map is known).
+cells around it, so the pitch was halved to double the stacks. The M9 straps are the block's supply pins. The
+analysis takes the supply from pads of 16 um every 50 um on each rail, with the VDD and VSS pads offset by 25 um
+(planned, until the chip's bump map is known).
 
 The static IR drop limit of 3% per rail is shared between the levels, whose drops add: 1% in the tile and 2% at the
 top. The top's analysis counts 4 mW for each SRAM (72 mW for the 18). A first static analysis of the placed top at
 the slow corner, with 12 to 18 mW for each tile and no clock tree, gives a drop of 1.21% on VDD and 1.82% on VSS,
 within the top's 2%. Sign-off's analysis of the routed top, with each tile at the 4.55 mW of its own run, gives
-1.61% on VDD and 1.48% on VSS with the denser SRAM straps (2.02% and 1.92% before them). The SRAM's power view is
+1.60% on VDD and 1.48% on VSS with the denser SRAM straps (2.02% and 1.95% before them). The SRAM's power view is
 typical only, so these figures are estimates. The platform gives M8
 and M9 no resistance, and the flow sets their resistance from the extraction rules before its drop analysis.
 

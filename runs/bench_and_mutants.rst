@@ -76,3 +76,51 @@ one intake tag-state bit, a store entry's partner compare, two terms of the orde
 move to the store. The last one survived the late-last-beat trees, so either the move is reached by another path
 in every case the tests make, or the tests do not yet make the case that needs it. This is open, and it stands in
 the pending list with its figure.
+
+Tests for the survivors
+-----------------------
+
+With the survivors of the draw above read one by one, each was traced to the index or case it needs, and a test
+was added where a legal sequence reaches it. Every new case was run against the mutant it was written for (in a
+rebuild of sign-off's mutant bench, with that mutant switched on) and failed, and passes without it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Run
+     - Case
+     - Survivor it catches
+   * - ``scan_run`` (after ``apb``)
+     - Capture mode (``scan_mode`` 1, ``scan_en`` 0): register accesses, ``ENABLE`` off and on, traffic, both
+       resets pulsed
+     - The APB reset synchronizer's scan bypass (CTRL read back 1, expected 0)
+   * - ``misuse``, added case
+     - A 4,096-beat tree on tag 69 without ``op_last``, whose ``op_last`` beat follows its result
+     - Tag 69's state after release (ERR 0, expected ``NO_FIRST``); a 2-beat sweep would not have reached it,
+       since the mutant sits on the release write
+   * - ``tree_store`` (after ``tree_short``)
+     - Seeds held back until all 50 store entries are taken, the seed at finishing-order place 19 released first
+     - Order-list removal (a hang), the ready search (a second result for one tag), a store entry's clear (a
+       hang) and the pairing of first leftovers (a wrong sum)
+   * - ``tree_deep`` (after ``tree_long``, ``tree_over``)
+     - A core reset, then a 4,096-beat tree and a 1,025-beat tree whose last beat comes 7,000 cycles late
+     - The level move (the 1,025-beat tree never returns)
+   * - ``done_drain`` (after ``backpressure``)
+     - The result FIFO filled from odd tags, then tag 122 parked as done, alone in the even half
+     - The drain search's even half (no result for tag 122)
+
+``signoff run signoff/vred.toml --only mutants`` then caught 28 of 30 over all modules (bar 26) and 17 of 20 in
+control logic (bar 14), and ``--only gatesim`` passed 24 of 24 (0aec248). All bench runs together take 14.2 s on the
+RTL. The pending row for the draw was dropped.
+
+Five survivors are left, each traced: the APB side's record of a core reset during an access (the interface
+specification allows the old or the new value for such an access, so no test may demand the error), a partner
+compare of store entry 22 that can only add a match below the accumulator's level (leftovers are taken lowest level
+first, and a probe found no such entry in 750 inserts), the level-1 move flag (it needs every beat sum of a tree
+to arrive before its last beat is linked, which cannot happen), ``order_tag`` written during reset (its valid bit is
+cleared then and the tag is written again before it is set) and an adder stage valid that feeds only clock gates.
+These rest on reasoning and the probe, not on a proof.
+
+``tree_store`` sends seeds after the first beats, which the block accepts (plan, section Tags); it is the only way
+found to take every store entry, since legal traffic with seeds in time keeps at most 26.

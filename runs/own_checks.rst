@@ -1,8 +1,8 @@
 Own checks on the routed levels
 ===============================
 
-``make checks-tile checks-top`` and ``make checks-selftest`` on the routed tile and the routed top of fafeefb
-(the top's layout inputs are those of 9c7540c), 3 threads. The checks and their bars are described in
+``make checks-tile checks-top`` and ``make checks-selftest`` on the routed tile of 068d19d and the routed top of
+da60af8 (run E of top_signoff), 3 threads. The checks and their bars are described in
 checks/README.rst.
 
 Results
@@ -16,29 +16,35 @@ Results
     ok    slice registers within 1 um of their sites: 2987 of 2987 (100.0%, at least 95%), ...
     checks-tile passed
     ok    setup WNS +43.1 ps, TNS 0.0 ps, mode func, slow corner (bar +0.0 ps)
-    ok    hold WNS +9.0 ps, TNS 0.0 ps, mode func, fast corner (bar +0.0 ps)
-    ok    setup WNS +5460.5 ps, TNS 0.0 ps, mode shift, slow corner (bar +0.0 ps)
-    ok    hold WNS +9.0 ps, TNS 0.0 ps, mode shift, fast corner (bar +0.0 ps)
-    port registers of clk_core: 1794, insertion delay 426.7 to 449.6 ps, skew 22.9 ps, slow corner
-    port registers of clk_core: 1794, insertion delay 268.4 to 284.9 ps, skew 16.6 ps, fast corner
+    ok    hold WNS +9.2 ps, TNS 0.0 ps, mode func, fast corner (bar +0.0 ps)
+    ok    setup WNS +5449.4 ps, TNS 0.0 ps, mode shift, slow corner (bar +0.0 ps)
+    ok    hold WNS +9.2 ps, TNS 0.0 ps, mode shift, fast corner (bar +0.0 ps)
+    port registers of clk_core: 1794, insertion delay 490.0 to 519.8 ps, skew 29.8 ps, slow corner
+    port registers of clk_core: 1794, insertion delay 306.2 to 339.4 ps, skew 33.2 ps, fast corner
+    53415 flops on 40 chains, every scan flop of the netlist
     all 40 chains shift
     ok    op_ready: known on all 64 clk_core cycles after the release, 1 at the end
     ...   (seed_ready, res_valid, ld_out_valid, apb_pready, apb_pslverr likewise, netlist and RTL)
-    ok    SLVT 3136 of 111471 standard cells, 2.8% by count (at most 28%), 2.2% by area
-    ok    utilization 54.2% by the synthesized cells with scan flops, 60.5% by all cells in the layout, of 30441 um2 free
+    ok    SLVT 1880 of 113930 standard cells, 1.7% by count (at most 28%), 1.7% by area
+    ok    utilization 54.2% by the synthesized cells with scan flops, 61.3% by all cells in the layout, of 30441 um2 free
     ok    channels between the south row's tiles: 4.32, 4.32, 4.32 um (at most 10)
     ok    outline: core 365.90 x 183.06 um, aspect 2.00 (1.8 to 2.2), die 370.22 x 187.38 um
     ok    slice registers within 1 um of their sites: 1605 of 1605 (100.0%, at least 95%), ...
     checks-top passed
 
-Flat timing took 15 to 17 s a session in the layout tool's timer, the top's scan shift 7.2 s and the reset
-simulation of the netlist 2.0 s, both in the simulator's four-state mode. The tile's registers are clocked 405 to
-438 ps into the tree at the slow corner, 10 to 30 ps before the top's own (425 to 451 ps).
+Flat timing took 7 to 10 s a session in the layout tool's timer, the top's scan shift 7.2 s and the reset
+simulation of the netlist 1.9 s, both in the simulator's four-state mode. The tiles' registers are clocked 473 to
+501 ps into the tree at the slow corner, the top's own 487 to 520 ps. The insertion delay is about 45 ps longer than on
+run C's layout (444 to 471 ps for the top's own registers). The tree's settings did not change, and the cause was
+not investigated.
+
+On the layouts before run E the same checks passed with setup +43.1 ps (fafeefb) and +13.3 ps (run C), hold
++9.0 and +7.7 ps, and a port-register spread of 22.9 and 25.9 ps at SS.
 
 Self-test
 ---------
 
-``checks-selftest`` passed in 38 s: each check failed on its bad input.
+``checks-selftest`` passed: each check failed on its bad input.
 
 ::
 

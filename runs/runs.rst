@@ -201,3 +201,63 @@ where the run was routed). Overflow is the global router's total. Cells exclude 
      - top_signoff
 
 Testbench and mutant runs are recorded in bench_and_mutants, and the first synthesis counts in first_synthesis.
+   * - tile, third whole sign-off, rebuilt on a new machine (068d19d)
+     - tile
+     - signed off (SIGNOFF PASS)
+     - +42.4 ps
+     - 0
+     - +13.2 ps
+     - 0
+     - 0
+     - 12,269 cells, 58.32 x 58.32 um
+     - tile_signoff
+   * - top run A: first complete whole sign-off, layout of 9c7540c rebuilt (068d19d)
+     - top
+     - GDS, whole run (failed ir, rtl)
+     - +103.4 ps
+     - 0
+     - +8.9 ps
+     - not read
+     - 0 (145 of 722 windows)
+     - 88,268 cells of its own, 370.22 x 187.38 um
+     - top_signoff
+   * - top run B: M5 straps over the SRAMs every 0.96 um (d41a3a7)
+     - top
+     - GDS, whole run stopped after rtl failed
+     - +49.6 ps
+     - 0
+     - +8.8 ps
+     - 1,454
+     - 0 (145 of 722 windows)
+     - 88,268 cells of its own
+     - top_signoff
+   * - top run C: packed level buffers (b57ac2b)
+     - top
+     - GDS, whole run stopped after electrical failed
+     - +13.3 ps (flat, own check)
+     - 0
+     - +7.7 ps (flat)
+     - 2,658
+     - 0 (router)
+     - 88,268 cells of its own
+     - top_signoff
+   * - top trial D: 20% slew margin in the placement's repair
+     - top
+     - GDS, not signed off
+     - +92.8 ps (flow)
+     - 0
+     - not read
+     - 2,977
+     - 0 (router)
+     - 680 scan enable pins over the slew limit
+     - top_signoff
+   * - top run E: fanout limit 32, port buffers kept (da60af8)
+     - top
+     - GDS, whole run (size pending; levels passed on its own after the tile's rerun)
+     - +122.5 ps
+     - 0
+     - +8.0 ps
+     - 2,072
+     - 0 (145 of 722 windows, 145 more with --seed 2)
+     - 89,055 cells of its own, 370.22 x 187.38 um
+     - top_signoff

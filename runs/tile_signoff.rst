@@ -79,3 +79,26 @@ before that (``vred_sched_tree.sv:958: ... level pair of two trees`` at 1000 ps)
 design's assertions off until the power-up reset is released (fafeefb) and counts the ports only once the reset
 has cleared them (aa78d84). With both changes, ``signoff run signoff/vred_tile.toml --only gatesim`` passed 24 of 24
 runs on the synthesized and the routed netlist, from three random starts and from all ones (aa78d84, 11 minutes).
+
+Third whole sign-off: passed
+----------------------------
+
+``signoff run signoff/vred_tile.toml -j 8 --record`` at 11:37 UTC on the tile rebuilt on a new machine from the
+committed files (068d19d, the RTL frozen at a3ffd69), 7 minutes. It ended
+SIGNOFF PASS with 26 checks passed and none failed, and renewed the tile's rows of runs/signoff.csv. Setup, hold,
+skew, drop, DRC and coverage read as in the run above. The mutant draws caught 27 of 30 and 18 of 20; gate-level
+simulation passed 24 of 24 runs. The report lines::
+
+    PASS  rtl          5 of 5 items passed
+    PASS  equiv        5 of 5 items passed
+    PASS  slack        30 of 30 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+            note: 14074 markers lie in 9 rules that stock blocks break too, and are not judged
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS vred_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+After the testbench gained the runs of the top's mutant tests (0aec248), the tile's list of runs was made the
+same as the top's, and ``--only design,bench,coverage,gatesim,mutants --record`` passed all five checks
+(1d15b48).

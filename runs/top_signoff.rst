@@ -1,9 +1,168 @@
 Whole sign-off of the top
 =========================
 
-``signoff run signoff/vred.toml -j 4 --record`` on the routed top of 9c7540c (layout inputs unchanged to fafeefb,
-whose testbench it read), started at 07:08 UTC. The tile entered as its abstract, its timing views of each corner
-and its GDS.
+The top has whole runs of ``signoff run signoff/vred.toml --record`` on record, each on a layout rebuilt from the
+committed files. The tile entered each as its abstract, its timing views of each corner (written one corner a
+session) and its GDS, after its own whole run had passed (tile_signoff). Each run below changed one thing, which a
+miss of the run before called for.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 18 42
+
+   * - Run
+     - Change
+     - Commit
+     - Result
+   * - A
+     - the layout of 9c7540c, rebuilt on a new machine
+     - 068d19d
+     - Whole run, 67 minutes at 10 jobs. Failed ir (VDD 2.02%) and rtl; open: size, mutants (23 of 30).
+       Setup +103.4 ps (SS), hold +8.9 ps (FF).
+   * - B
+     - M5 straps over the SRAMs every 0.96 um
+     - d41a3a7
+     - VDD 1.61%, VSS 1.48%; mutants 28 of 30 and 17 of 20 with the new tests. rtl failed as in A, and the run
+       was stopped in its last timing checks. Setup +49.6 ps, hold +8.8 ps.
+   * - C
+     - level buffers' control bits packed
+     - b57ac2b
+     - rtl passed (7 of 7). Electrical failed: 276 scan enable pins over the slew limit and ``rst_core_n``
+       without a port buffer. Stopped then.
+   * - D
+     - 20% slew margin in the placement's repair
+     - not committed
+     - Layout only: 680 scan enable pins over the slew limit after the repair on routed wires. Dropped.
+   * - E
+     - fanout limit of 32 in the layout's constraints, a kept buffer on every input port
+     - da60af8
+     - Whole run, 76 minutes at 12 jobs. Every check passed but size (pending) and levels: the tile's
+       whole run predated the RTL change, and its rerun (tile_signoff) then let ``--only levels`` pass.
+       Setup +122.5 ps (SS), hold +8.0 ps (FF), VDD 1.60%, VSS 1.48%, rtl 7 of 7, mutants 28 of 30 and 17 of 20.
+
+IR drop
+-------
+
+Run A failed the top's 2% share on VDD by 0.02 points::
+
+    FAIL  ir           1 of 2 items passed
+        fail drop/VDD: 2.0203 % (at most 2), 14.1 mV at u_lane_ram9.u_macro (353.074, 93.936)
+
+A run of ``--only ir`` on the same layout, made before the tile's own whole run existed, read 1.98%, since it
+counted each tile at its Liberty power alone; the figure above is the one with the tiles' own power. The drop map
+(ir/VDD.voltage.csv) showed every SRAM 10 to 14 mV low, while the cells beside the east SRAM were at most 9.4 mV
+low, so the SRAMs' own feed set the worst figure. Each SRAM draws its 4 mW through the via stacks where the M5
+straps over it meet the M8 mesh, 28 stacks of three cuts on each net at a strap pitch of 1.92 um. The straps now
+stand every 0.96 um (flow/top/pdn.tcl), which doubles the stacks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - VDD
+     - VSS
+     - Setup (SS)
+     - Global-route overflow
+   * - M5 over SRAMs every 1.92 um (run A)
+     - 2.02%, 14.1 mV
+     - 1.95%, 13.6 mV
+     - +103.4 ps
+     - not read
+   * - every 0.96 um (``--only ir,slack,electrical``, then run B)
+     - 1.61%, 11.3 mV
+     - 1.48%, 10.4 mV
+     - +49.6 ps
+     - 1,454
+
+The pad grid stays the plan's (16 um pads every 50 um on each rail, until the chip's bump map is known).
+
+RTL comparison
+--------------
+
+Runs A and B failed the rtl check, which compares the routed netlist register by register with the RTL::
+
+    FAIL  rtl          5 of 6 items passed
+        fail registers: 5576 of 28229 registers' next states differ from the RTL:
+        u_sched.u_tree.g_level[0].g_entry[0].flags[0], ...
+        note: 246 registers of the RTL have no partner: u_sched.u_tree.level_moved[11][1], ...
+        note: 246 registers of the final netlist have no partner: u_sched.u_tree.level_moved[0][0], ...
+
+Every point lay behind the level buffers of ``vred_sched_tree``, whose control bits (``level_valid``,
+``level_moved``, ``level_first``, ``level_next``, ``level_older``) were unpacked arrays of two and three
+dimensions. The check's reader (read_slang, then memory_map) turned each into one word per level with entry e at
+bit 2 - e, and named the bits by their place in the word, while synthesis named each register by its entry. Pairing
+by name therefore took entry 0 for entry 2, and the three-dimensional arrays found no partner at all.
+
+The module was then synthesized alone with the project's script, and its RTL, the check's reading of it and its
+netlist were simulated side by side in Verilator from reset, 16 runs of 20,000 cycles with random inputs, every
+output and every register compared in each cycle. The reading equalled the RTL in every run once its bits were
+taken in reverse order. The netlist equalled the RTL in 14 runs; in the other two, free random inputs made the
+partner search read past the end of the 50-entry store (the synthesis warning SV-276), where the RTL holds x and
+the netlist another value. The equivalence tool proved the module's netlist equal to its RTL with x taken as don't
+care, and did not decide within 900 s with x free. Sign-off's own pairing, applied to the module with the RTL's
+bit names corrected, paired all 11,034 registers and found no difference.
+
+No behaviour was found to differ, so the RTL was changed only in its declarations: the control bits are now packed
+(b57ac2b), which every reader orders with entry e at bit e. The top was synthesized and routed again, and in run C
+the check passed::
+
+    PASS  rtl          7 of 7 items passed, 954 s
+
+Electrical
+----------
+
+The layout of run C, whose placement changed with the new netlist, failed two electrical items::
+
+    FAIL  electrical   6 of 13 items passed
+        fail slew/func/SS: 276 pins over; worst u_intake.s1_data[122]$_DFF_P_/SE 0.3528 ns (at most 0.32)
+        fail slew/func/TT: 1 pins over; worst load_slew16866/A 0.3345 ns (at most 0.32)
+        fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_core_n
+
+The first 276 pins were scan enables of the intake register at the west edge, all on one CKINVDCx20 that the
+placement's repairs had left driving 281 loads. Its slew met the limit on the placement's estimates, and the
+repair on routed wires reported it and changed nothing (RCX-0952, 275 pins past the limit). The second was a
+253 um net with a single buffer at its far end. ``rst_core_n`` had lost the buffer that the port buffering gives
+every input, in the placement's timing-driven repair.
+
+Trial D gave the placement's repair a slew margin of 20%. The scan enable then reached the same flops through a
+chain of small inverters and hold cells and one BUFx24 on 338 loads, and 680 pins ended over the limit by up to
+60%. The names of those cells (rebuffer) show that timing repair, which the layout runs with scan_en free, had
+shaped the tree rather than the slew repair. The margin was dropped.
+
+Run E sets a fanout limit of 32 in the layout's own part of the constraints (sign-off's part sets none), so the
+placement's repair builds every wide net into a tree, and the hook after the clock tree puts a dont_touch buffer
+beside each input port that drives logic with no buffer or inverter of its own. The repair on routed wires then
+ended with no pin over a limit::
+
+    [INFO RCX-0910] Routed: setup slack 109.584, total 0.000, hold slack 9.242, pins at or over limits 0.
+
+Sign-off agreed in run E::
+
+    PASS  electrical   13 of 13 items passed, 450 s
+
+
+Mutants
+-------
+
+Run A drew the same 30 and 20 mutants as the draw of the session before and caught 23 and 14. Tests were added for
+the survivors (bench_and_mutants), and run B caught 28 of 30 and 17 of 20. The survivors left are the APB side's
+record of a core reset during an access (the interface specification allows the old or the new value there), a
+partner compare of store entry 22 and the level-1 move (no legal sequence reaches either), ``order_tag`` written
+in reset (every entry's valid bit is cleared then) and an adder stage valid that feeds only clock gates.
+
+DRC
+---
+
+The deck ran on 145 of the die's 722 windows of 10 um, the share that sign-off draws, and found no marker outside
+the rules that stock blocks break too. The window reports also hold markers of M4.W.5, M5.W.5, M4.S.2, M3.A.1 and
+M3.W.1, which the earlier, unfinished run had listed. The check leaves out markers on a black box's pins (the SRAMs
+have no layout and are drawn from their LEF) and markers outside the window proper, in the margin cut around it.
+Its list of counted markers (drc/violations.txt) holds none of these rules, so every one of them was of those two
+kinds; 54 of the 188 M4.W.5 markers were seen to lie on SRAMs, and the rest were not located. The other 577
+windows were not checked in these runs.
+
+Figures of run E
+----------------
 
 .. list-table::
    :header-rows: 1
@@ -11,41 +170,25 @@ and its GDS.
 
    * - Figure
      - Value
-   * - Setup slack, func and shift
-     - +103.4 ps (SS), +290.0 ps (TT), +389.6 ps (FF); shift +5,465 ps (SS)
-   * - Hold slack, func and shift
-     - +27.5 ps (SS), +15.6 ps (TT), +8.9 ps (FF)
-   * - Cells of the top's own (buffers and ties aside)
-     - 88,268 against at most 42,000 (open)
+   * - Setup slack, func (SS / TT / FF)
+     - +122.5 ps / +296.8 ps / +377.0 ps; worst path ``u_sched.done[127]`` to ``u_sched.drain_odd_tag[1]``
+   * - Hold slack, func (SS / TT / FF)
+     - +18.4 ps / +12.6 ps / +8.0 ps
+   * - Clock
+     - latency 467 ps, skew 34.5 ps, slew 35.7 ps (SS), port skew 21.9 ps against 62.5 ps
    * - Static IR drop
-     - VDD 2.02% (14.1 mV at ``u_lane_ram9``) against 2% (failed); VSS within the limit
+     - VDD 1.60% (11.2 mV), VSS 1.48% (10.3 mV), against 2% each
+   * - Power on the workload (TT)
+     - 228.2 mW, 188.5 mW of it the SRAMs' estimate; each tile at the 4.55 mW of its own run
+   * - Cells
+     - 89,055 of the top's own against at most 42,000 (pending); 113,930 placed
    * - Coverage of lines and branches
-     - 99.2% and 99.5% (``--only coverage`` on a clean clone of f1141ac, same RTL)
+     - 99.4% and 99.7%
    * - Mutants caught, all and control
-     - 23 of 30 and 14 of 20 (``--only mutants`` with the testbench of adc04b5; 13 of 20 on a clean clone of
-       f1141ac, same RTL and draw)
-
-Checks
-------
-
-Passed: lock, placement, structure, design, grid, crossings (reset entries for both ports, the APB handshakes
-and their held data), equiv (scan_en and scan_mode at 0, scan outputs not compared), lvs (metal and vias traced
-to the cells' and blocks' pins; the kit has no LVS deck), electrical, parasitics, slack (36 of 36 items), corners,
-coverage, macros, bench, power (each tile at the 4.558 mW of its own run, each SRAM at 4 mW), routing.
-The whole run was stopped at 09:12 UTC after two hours, when its DRC had checked 63 of 145 windows and its
-mutant draw 11 of 50 mutants; at that pace both would have run past the end of the working session. DRC, rtl,
-clocks, sdc, constrained and exceptions were then started on their own (``--only``, 10 jobs); that run was
-stopped at 09:55 with 79 DRC windows done and none of the other checks reported. The mutant figures above come
-from a run of that check alone. On the layout before this one (same constraints, sign-off's layout
-checks at 06:21), clocks (16 of 16), sdc (21 of 21), constrained (19 of 19) and exceptions (3 of 3) passed; the
-rtl check was not run at the top. The run wrote no record, so runs/signoff.csv has
-no rows for the top.
-
-Open: size (pending), ir (VDD 0.02 points over the top's share, pending) and drc, which had not
-finished when these records were written. In the first 46 of its 145 windows, the deck's markers fell in the
-rules that the tile's clean run also shows (V4.M5.AUX.2, V2.M3.AUX.2, LIG.S.4-5, M4.S.5 and others) and in some
-that it does not: V5.M6.AUX.2 (19,070), V7.M8.AUX.2 (2,231), M5.S.5 (1,346), M4.W.5 (66), M5.W.5 (20), M4.S.2 (12),
-M3.A.1 (7) and M3.W.1 (5). Which of these sign-off judges was not read, since the check had not ended.
+     - 28 of 30 and 17 of 20
+   * - DRC
+     - 0 on 145 of 722 windows (127,462 markers in stock rules); a second draw of 145 windows
+       (``--only drc --seed 2``) also passed. How many windows the two draws share was not counted.
 
 Gate-level simulation
 ---------------------
@@ -70,43 +213,43 @@ four-state check had shown on a short reset. The testbench now holds both resets
 ``signoff run signoff/vred.toml --only gatesim`` passed 24 of 24 runs on the synthesized and the routed netlist,
 from three random starts and from all ones (16 minutes).
 
-IR drop
--------
-
-The worst VDD drop lies at the east end of the SRAM band, at ``u_lane_ram9`` (353.1, 93.9 um). The planned pad
-grid puts VDD pads every 50 um from x = 25 um and VSS pads from x = 50 um, so the last VDD column stands at
-x = 325 um and the east 45 um of the die are fed from there, while VSS has a column at 350 um (its drop stays
-within the limit). An earlier layout of the same grid passed at under 2%. The miss is 0.02 points, with each SRAM
-counted at 4 mW from an estimate. Tile and top together drop 2.22% of the 3% per rail. The pad grid is the plan's
-until the chip's bump map is known; neither it nor the mesh was changed after this run.
-
 Report lines
 ------------
 
-The check lines of the stopped whole run, as printed::
+Run E, as printed (times and notes left out)::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed
     N/A   frozen       the configuration freezes nothing
-    PASS  lock         2 of 2 items passed, 0 s
     N/A   antenna      the kit has no antenna rules
-    OPEN  size         1 of 2 items passed, 99 s
-    PASS  placement    4 of 4 items passed, 100 s
-    PASS  structure    7 of 7 items passed, 120 s
-    PASS  design       14 of 14 items passed, 122 s
-    PASS  grid         7 of 7 items passed, 173 s
-    PASS  crossings    7 of 7 items passed, 356 s
-    PASS  equiv        6 of 6 items passed, 620 s
-    PASS  lvs          7 of 7 items passed, 1260 s
-    PASS  electrical   13 of 13 items passed, 1862 s
-    PASS  parasitics   3 of 3 items passed, 1867 s
-    PASS  slack        36 of 36 items passed, 1876 s
-    PASS  corners      11 of 11 items passed, 1877 s
-    PASS  coverage     3 of 3 items passed, 2137 s
-    PASS  macros       11 of 11 items passed, 2271 s
-    PASS  bench        16 of 16 items passed, 2664 s
-    PASS  power        4 of 4 items passed, 3274 s
-    FAIL  ir           1 of 2 items passed, 4040 s
-    FAIL  gatesim      0 of 24 items passed, 5724 s
-    PASS  routing      6 of 6 items passed, 6040 s
-    fail cells: 88268 cells (at most 42000), buffers and ties aside; 28000 planned [open: 87,906 cells of the top's own (buffers and ties aside) against at most 42,000; the scheduler's tree engine and
-    fail drop/VDD: 2.0204 % (at most 2), 14.1 mV at u_lane_ram9.u_macro (353.074, 93.936)
+    PASS  placement    4 of 4 items passed
+    OPEN  size         1 of 2 items passed
+    PASS  design       14 of 14 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  crossings    7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  power        4 of 4 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          21 of 21 items passed
+    FAIL  levels       0 of 1 items passed
+    PASS  goals        4 of 4 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL vred (not signed off): 27 passed; failed: levels; open: size; not applicable: frozen, antenna, rebuilt, faults, record
