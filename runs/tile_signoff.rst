@@ -102,3 +102,11 @@ simulation passed 24 of 24 runs. The report lines::
 After the testbench gained the runs of the top's mutant tests (0aec248), the tile's list of runs was made the
 same as the top's, and ``--only design,bench,coverage,gatesim,mutants --record`` passed all five checks
 (1d15b48).
+
+Fourth whole sign-off: passed
+-----------------------------
+
+The top's levels check wants the tile's whole run on the RTL as it stands, and the declarations of the scheduler's
+level buffers changed after the third run (b57ac2b). ``signoff run signoff/vred_tile.toml -j 12 --record`` on
+da60af8, with the same tile layout, ended SIGNOFF PASS with 26 checks passed in 6 minutes and the same figures, and
+``signoff run signoff/vred.toml --only levels`` then passed (1 of 1).

@@ -253,3 +253,7 @@ Run E, as printed (times and notes left out)::
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       18 figures were written to runs/signoff.csv, not compared
     SIGNOFF FAIL vred (not signed off): 27 passed; failed: levels; open: size; not applicable: frozen, antenna, rebuilt, faults, record
+
+After the tile's fourth whole run (tile_signoff), ``--only levels`` on the top passed::
+
+    PASS  levels       1 of 1 items passed, 14 s
