@@ -48,8 +48,9 @@ Run A failed the top's 2% share on VDD by 0.02 points::
     FAIL  ir           1 of 2 items passed
         fail drop/VDD: 2.0203 % (at most 2), 14.1 mV at u_lane_ram9.u_macro (353.074, 93.936)
 
-A run of ``--only ir`` on the same layout, made before the tile's own whole run existed, read 1.98%, since it
-counted each tile at its Liberty power alone; the figure above is the one with the tiles' own power. The drop map
+A run of ``--only ir`` on the same layout, made before the tile's own whole run existed, read 1.98% with a 9%
+lower average current; with no such run to take each tile's 4.55 mW from, it most likely counted the tiles at their
+Liberty power alone. The figure above is the one with the tiles' own power. The drop map
 (ir/VDD.voltage.csv) showed every SRAM 10 to 14 mV low, while the cells beside the east SRAM were at most 9.4 mV
 low, so the SRAMs' own feed set the worst figure. Each SRAM draws its 4 mW through the via stacks where the M5
 straps over it meet the M8 mesh, 28 stacks of three cuts on each net at a strap pitch of 1.92 um. The straps now
@@ -97,7 +98,7 @@ The module was then synthesized alone with the project's script, and its RTL, th
 netlist were simulated side by side in Verilator from reset, 16 runs of 20,000 cycles with random inputs, every
 output and every register compared in each cycle. The reading equalled the RTL in every run once its bits were
 taken in reverse order. The netlist equalled the RTL in 14 runs; in the other two, free random inputs made the
-partner search read past the end of the 50-entry store (the synthesis warning SV-276), where the RTL holds x and
+partner search read past the end of the 50-entry store (which synthesis warns of), where the RTL holds x and
 the netlist another value. The equivalence tool proved the module's netlist equal to its RTL with x taken as don't
 care, and did not decide within 900 s with x free. Sign-off's own pairing, applied to the module with the RTL's
 bit names corrected, paired all 11,034 registers and found no difference.
@@ -120,7 +121,7 @@ The layout of run C, whose placement changed with the new netlist, failed two el
 
 The first 276 pins were scan enables of the intake register at the west edge, all on one CKINVDCx20 that the
 placement's repairs had left driving 281 loads. Its slew met the limit on the placement's estimates, and the
-repair on routed wires reported it and changed nothing (RCX-0952, 275 pins past the limit). The second was a
+repair on routed wires reported 275 pins past the limit and changed nothing. The second was a
 253 um net with a single buffer at its far end. ``rst_core_n`` had lost the buffer that the port buffering gives
 every input, in the placement's timing-driven repair.
 
@@ -132,9 +133,7 @@ shaped the tree rather than the slew repair. The margin was dropped.
 Run E sets a fanout limit of 32 in the layout's own part of the constraints (sign-off's part sets none), so the
 placement's repair builds every wide net into a tree, and the hook after the clock tree puts a dont_touch buffer
 beside each input port that drives logic with no buffer or inverter of its own. The repair on routed wires then
-ended with no pin over a limit::
-
-    [INFO RCX-0910] Routed: setup slack 109.584, total 0.000, hold slack 9.242, pins at or over limits 0.
+ended with no pin over a limit, at a setup slack of +109.6 ps and a hold slack of +9.2 ps on its own extraction.
 
 Sign-off agreed in run E::
 
