@@ -1,7 +1,7 @@
 # vred: the top level, with 18 SRAMs and the eight tiles as hardened blocks
 kind = "block"
 kit = "asap7"
-cells = 28000                       # twice the top's own estimate of 14,000 cells
+cells = 179000                      # twice the top's own 89,500 cells at first synthesis, re-planned from 14,000
 
 [limits]
 ir_drop_pct = 2.0                   # the top's share of the 3% static drop per rail
@@ -84,3 +84,8 @@ max = 72.0
 [[goal]]
 figure = "bench_max_lone_latency_excess_cycles"
 max = 8.0
+
+# outline fixed at RTL freeze from the 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 69373.0

@@ -1,7 +1,7 @@
 # vred_tile: one of the eight hardened adder tiles
 kind = "block"
 kit = "asap7"
-cells = 40000                       # twice the tile estimate of 20,000 cells
+cells = 20400                       # twice the tile's 10,200 cells at first synthesis, re-planned from 20,000
 
 [limits]
 ir_drop_pct = 1.0                   # the tile's share of the 3% static drop per rail
@@ -22,3 +22,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline fixed at RTL freeze from the 60% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3401.3
