@@ -30,6 +30,8 @@ foreach port [$block getBTerms] {
   puts "port buffer: [$port getName]"
 }
 
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

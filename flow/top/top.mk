@@ -76,7 +76,7 @@ $(TOP)/place.done: $(TOP)/place.hash
 cts-top: $(TOP)/cts.done
 
 $(TOP)/cts.hash: FORCE | $(TOP)/place.done
-	$(call hash,$(TOP)/place.done $(addprefix $(TOP_FLOW)/,config.mk post_cts.tcl),$(FLOW_TOOLS) $(TOP_DONT_USE))
+	$(call hash,$(TOP)/place.done $(addprefix $(TOP_FLOW)/,config.mk post_cts.tcl scan_reorder.tcl),$(FLOW_TOOLS) $(TOP_DONT_USE))
 
 $(TOP)/cts.done: $(TOP)/cts.hash
 	rm -f $(TOP_RESULTS)/4_* $(TOP)/cts.def
