@@ -169,27 +169,35 @@ check-tools:
 	done
 	@test -d $(FLOW_HOME)/platforms/asap7 || { echo "missing flow scripts in FLOW_HOME"; exit 1; }
 
-# mutants repeat the bench many times and need no fixed thread count
-MUTANT_JOBS ?= 12
+# CI runs three streams side by side within the machine's 15 cores: the tile's
+# sign-off checks, the top's, and the layout with its own checks
+CI_TILE_JOBS ?= 4
+CI_TOP_JOBS ?= 5
+CI_LAYOUT_THREADS ?= 6
 
-.PHONY: ci
+.PHONY: ci ci-tile ci-top ci-layout
 ci: check-tools
-	signoff run signoff/vred_tile.toml --only lock,design,bench --out build/signoff/vred_tile.bench
-	signoff run signoff/vred.toml --only lock,design,bench --out build/signoff/vred.bench
-	signoff run signoff/vred_tile.toml --only mutants -j $(MUTANT_JOBS) --out build/signoff/vred_tile.mutants
-	signoff run signoff/vred.toml --only mutants -j $(MUTANT_JOBS) --out build/signoff/vred.mutants
-	tests/skid_depth/run.sh 6
-	$(MAKE) place-tile
-	$(MAKE) equivalence-tile
-	$(MAKE) check-floorplan-tile
-	$(MAKE) early-tile
-	$(MAKE) views-tile
-	$(MAKE) early-top-synth
-	$(MAKE) final-top
-	$(MAKE) check-floorplan-top
-	signoff run signoff/vred_tile.toml --only coverage --out build/signoff/vred_tile.coverage
-	signoff run signoff/vred.toml --only coverage --out build/signoff/vred.coverage
+	$(MAKE) -j 3 -O target ci-tile ci-top ci-layout
 	$(MAKE) checks-selftest
+
+ci-tile:
+	signoff run signoff/vred_tile.toml --only lock,design,bench -j $(CI_TILE_JOBS) --out build/signoff/vred_tile.bench
+	signoff run signoff/vred_tile.toml --only mutants -j $(CI_TILE_JOBS) --out build/signoff/vred_tile.mutants
+	signoff run signoff/vred_tile.toml --only coverage -j $(CI_TILE_JOBS) --out build/signoff/vred_tile.coverage
+
+ci-top:
+	signoff run signoff/vred.toml --only lock,design,bench -j $(CI_TOP_JOBS) --out build/signoff/vred.bench
+	signoff run signoff/vred.toml --only mutants -j $(CI_TOP_JOBS) --out build/signoff/vred.mutants
+	signoff run signoff/vred.toml --only coverage -j $(CI_TOP_JOBS) --out build/signoff/vred.coverage
+
+ci-layout:
+	tests/skid_depth/run.sh 6
+	$(MAKE) place-tile THREADS=$(CI_LAYOUT_THREADS)
+	$(MAKE) equivalence-tile check-floorplan-tile early-tile THREADS=$(CI_LAYOUT_THREADS)
+	$(MAKE) views-tile THREADS=$(CI_LAYOUT_THREADS)
+	$(MAKE) early-top-synth THREADS=$(CI_LAYOUT_THREADS)
+	$(MAKE) final-top THREADS=$(CI_LAYOUT_THREADS)
+	$(MAKE) check-floorplan-top THREADS=$(CI_LAYOUT_THREADS)
 
 .PHONY: clean-tile
 clean-tile:
