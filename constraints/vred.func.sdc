@@ -22,7 +22,11 @@ set_case_analysis 0 [get_ports scan_mode]
 
 # port electrical
 set_load 5 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The driver is left out when timing views are written, since
+# write_timing_model would count it into every arc.
+if {![info exists ::tile_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 
 # on-chip variation
 set_timing_derate -early 0.95
