@@ -1,6 +1,7 @@
 export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
+include tools/views.mk
 
 .PHONY: all
 all: place-tile
@@ -198,6 +199,9 @@ clean-tile:
 # top level
 -include flow/top/top.mk
 
+# hand-off views of both levels
+include flow/views.mk
+
 # the project's own checks: flat timing, scan shift, four-state reset and the targets
 -include checks/checks.mk
 
@@ -209,6 +213,7 @@ SIGNOFF_JOBS ?= 4
 signoff:
 	$(MAKE) final-tile views-tile
 	$(MAKE) final-top
+	$(MAKE) views
 	status=0; \
 	signoff run signoff/vred_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/vred_tile || status=1; \
 	signoff run signoff/vred.toml -j $(SIGNOFF_JOBS) --out build/signoff/vred || status=1; \
