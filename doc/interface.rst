@@ -588,3 +588,171 @@ Configuration after each reset
      - All idle, all dropped
      - Unchanged
      - All idle, all dropped
+
+Integration
+-----------
+
+Both levels are handed on as views of their routed layouts. ``make views`` writes them from each level's final
+routed database into ``build/views/vred_tile/`` and ``build/views/vred/``, and ``make signoff`` writes them once
+both levels are routed. Each folder holds the files below, named after the level, and a manifest
+(``manifest.txt``) that gives the corner or mode, size and SHA-256 of each file and the commit that wrote them. The
+commit is marked ``-dirty`` where the work tree had changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - File
+     - Corner or mode
+     - Content
+   * - ``vred.gds``, ``vred_tile.gds``
+     - all
+     - Routed layout. The top's holds the tile's layout in each of its eight tiles.
+   * - ``vred.lef``, ``vred_tile.lef``
+     - all
+     - Abstract with pins, supply pins and obstructions
+   * - ``<level>_slow.lib``, ``<level>_typ.lib``, ``<level>_fast.lib``
+     - SS, TT, FF
+     - Timing model of the block as one Liberty cell, in ps and fF
+   * - ``vred.v``, ``vred_tile.v``
+     - all
+     - Routed netlist, without taps, fill and decap cells
+   * - ``<level>_slow.spef``, ``<level>_typ.spef``, ``<level>_fast.spef``
+     - SS, TT, FF
+     - Parasitics of the routed wires
+   * - ``<level>.func.sdc``, ``<level>.shift.sdc``
+     - func, shift
+     - Constraints of each mode after the clock tree, with propagated clocks
+
+Abstracts
+~~~~~~~~~
+
+The tile's abstract is the one that the top is built with. Its signal pins lie on the north edge on M5 and on the
+west and east edges on M4, its VDD and VSS pins are its M5 straps, and M1 to M5 are obstructed over the whole
+outline. M6 and above carry nothing, so that the top can route over the tiles on M6 and M7.
+
+The top's abstract is written from its routed database with M1 to M7 obstructed over the whole outline. Its signal
+pins lie on the edges, on M4 at the west and east and on M5 and M7 at the north and south. M8 and M9 hold only the
+straps of the top's grid, as shapes of the VDD and VSS pins, so that the chip's grid can land on them. The straps'
+wires and vias are taken out of the obstructions for this, and M8 and M9 carry no obstruction. A chip route on M8 or
+M9 must therefore keep its spacing to these pins as to any other shape of another net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 32 32
+
+   * - Level
+     - Outline
+     - Signal pins
+     - Supply pins
+   * - tile
+     - 58.32 x 58.32 um
+     - 398 (north 234, west 82, east 82)
+     - 23 VDD and 24 VSS straps on M5
+   * - top
+     - 370.224 x 187.38 um
+     - 2,524 (west 1,070, east 236, south 609, north 609)
+     - 34 straps each on M8, 56 VDD and 57 VSS straps on M9
+
+Each abstract is read back before it is put in place. The view fails if a signal pin has no shape on an edge of
+the outline, a pin shape lies outside the outline, a layer that must be obstructed is not (M1 to M5 for the tile,
+M1 to M7 for the top), a layer that must stay free holds an obstruction (M6 to M9 for the tile, M8 and M9 for the
+top), or, at the top, M8 or M9 holds a signal pin or lacks a shape of VDD or of VSS.
+
+Timing views
+~~~~~~~~~~~~
+
+Each timing view is written in a session with only its own corner's libraries loaded, because with several
+corners loaded the fast view takes the slow corner's clock-to-output and hides hold misses at the next level. The
+constraints are the functional ones as the layout reads them after the tree, with scan enable free and without the
+input driver, which the model would otherwise count into every arc. The user of a view applies its own drivers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Corner
+     - Standard cells
+     - Tile (top's views only)
+     - SRAM (top's views only)
+   * - slow
+     - SS, LVT, RVT and SLVT
+     - ``vred_tile_slow.lib``
+     - typical view
+   * - typ
+     - TT, LVT, RVT and SLVT
+     - ``vred_tile_typ.lib``
+     - typical view
+   * - fast
+     - FF, LVT, RVT and SLVT
+     - ``vred_tile_fast.lib``
+     - typical view
+
+The SRAM has only a typical view, so its own arcs are the same at every corner. Path exceptions given with ``-to``
+or ``-through`` are left out of the models, among them the setup release on ``scan_out`` and the one-period bounds
+on the reset ports, which the models time as ordinary paths.
+
+Before the views are put in place, every clock-to-output arc from clk_core must be slower at each slower corner,
+early and late, at 20 ps of clock slew and 5 fF of load. The arcs below are the late ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Output
+     - slow
+     - typ
+     - fast
+   * - ``res_valid`` (top)
+     - 662.7 ps
+     - 486.2 ps
+     - 385.1 ps
+   * - ``op_ready`` (top)
+     - 748.8 ps
+     - 535.9 ps
+     - 414.3 ps
+   * - ``ld_out_valid`` (top)
+     - 795.9 ps
+     - 582.3 ps
+     - 459.3 ps
+   * - ``ring_out_valid`` (tile)
+     - 346.3 ps
+     - 237.5 ps
+     - 176.4 ps
+   * - ``feed_credit`` (tile)
+     - 351.5 ps
+     - 240.4 ps
+     - 177.9 ps
+
+Parasitics
+~~~~~~~~~~
+
+The ASAP7 platform has one set of extraction rules, with a single model and no corners, and the layout flow
+extracts each level once with it. The three SPEF files of a level are therefore the same extraction under each
+corner's name.
+
+Constraints
+~~~~~~~~~~~
+
+The constraints of each mode are read on the routed database with the slow and fast libraries loaded, as the
+layout flow reads them after the tree, and with the routed parasitics. The port budgets count from the register
+whose clock arrival lies nearest the mean of the tree, so the reference pin is chosen on the routed wires and can
+differ from the one that the layout chose on its estimates. The top's functional constraints equal those of its
+routed database in every other line. The written constraints keep the input driver, and the functional mode keeps
+the layout's fanout limit and leaves scan enable free, as the layout does. Sign-off holds scan enable at 0 in that
+mode.
+
+Layout
+~~~~~~
+
+The top's GDS is the layout flow's GDS merged with the tile's. It is read with KLayout before it is put in place,
+and the view fails unless the following holds:
+
+- ``vred`` is its only top cell.
+- Every cell holds layout, except the SRAM (``fakeregfile_128x64``), whose cell the kit ships empty.
+- ``vred_tile`` is placed as often as the netlist instantiates it (8).
+- ``vred_tile`` equals the tile's own GDS in its shapes on each layer, its instances of each cell and its outline
+  (125,276 shapes on 10 layers and 157,061 instances of 173 cells in both).
+
+The SRAM's cells are empty references in the merged GDS, so the GDS is not complete for masks until the SRAM's
+layout is merged in. The tile's GDS is checked the same way, for its top cell and for cells without layout.
