@@ -145,6 +145,24 @@ check-floorplan-tile: $(TILE)/place.done
 	python3 flow/check_floorplan.py --def $(TILE)/place.def --config $(TILE_FLOW)/config.mk \
 	  --sites $(TILE_RESULTS)/slice_sites.tsv --lef-folder $(FLOW_HOME)/platforms/asap7/lef
 
+# The slice placement alone, on a floorplan database with its taps (SLICE_DB), for
+# example a copy of 2_3_floorplan_tapcell.odb. It writes slices.odb and slice_sites.tsv
+# to SLICE_OUT and leaves the flow's own databases alone.
+define place_slices
+@test -n "$(SLICE_DB)" || { echo "name the database: SLICE_DB=path.odb"; exit 1; }
+@case "$(abspath $(SLICE_OUT))/" in */orfs/*) echo "SLICE_OUT lies in the flow's results"; exit 1;; esac
+mkdir -p $(SLICE_OUT)
+rm -f $(SLICE_OUT)/slices.odb $(SLICE_OUT)/slice_sites.tsv
+SLICE_DB=$(abspath $(SLICE_DB)) SLICE_SCRIPT=$(abspath $(1)) SLICE_OUT=$(abspath $(SLICE_OUT)) \
+  $(call layout_script,flow/place_slices.tcl,$(SLICE_OUT)/slices.log) || (tail -20 $(SLICE_OUT)/slices.log; exit 1)
+@grep "^slices:" $(SLICE_OUT)/slices.log
+endef
+
+.PHONY: slices-tile
+slices-tile: SLICE_OUT ?= build/slices/vred_tile
+slices-tile:
+	$(call place_slices,$(TILE_FLOW)/slices.tcl)
+
 .PHONY: early-tile
 early-tile: $(TILE)/place.done
 	signoff run signoff/vred_tile.toml --early $(TILE)/place.def

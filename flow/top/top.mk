@@ -104,6 +104,11 @@ check-floorplan-top: $(TOP)/place.done
 	  --outline $(TOP_FLOW)/outline.mk --lef $(TOP_TILE_LEF) $(ASAP7)/lef/fakeregfile_128x64.lef \
 	  --lef-folder $(ASAP7)/lef --netlist $(TOP)/synth/synth.v --sites $(TOP_RESULTS)/slice_sites.tsv
 
+.PHONY: slices-top
+slices-top: SLICE_OUT ?= build/slices/vred
+slices-top:
+	$(call place_slices,$(TOP_FLOW)/slices.tcl)
+
 .PHONY: early-top
 early-top: $(TOP)/place.done
 	signoff run signoff/vred.toml --early $(TOP)/place.def
