@@ -945,12 +945,102 @@ the macros and is a different figure.
 Register slices
 ~~~~~~~~~~~~~~~
 
-The adder stage registers, skid buffers and hop registers of the tile, and the pass-through flops of the top, are
-placed by the slice placement script in bit-ordered columns, with the logic placed around them. In the routed
-database 95% of them must lie within 1 um of their scripted sites. The top also places the 1,024 data flops of the
-intake register at the west edge, each in the row of its ``op_data`` pin, to avoid the long input paths that the
-placer otherwise makes by drawing them toward the far columns. For the same reason the flops of ``op_ready``,
+The registers of the datapath are placed by the slice placement script in bit-ordered columns before global
+placement, and the logic is placed around them. These are the tile's hop register, skid buffer, adder stage registers
+and delay line, and at the top the pass-through flops. The top also places the 1,024 data flops of the intake
+register at the west edge, each in the row of its ``op_data`` pin, to avoid the long input paths that the placer
+otherwise makes by drawing them toward the far columns. For the same reason the flops of ``op_ready``,
 ``seed_ready``, ``res_valid`` and ``apb_pready`` stand beside their pins.
+
+The script (flow/tile/slices.tcl and flow/top/slices.tcl) runs in the floorplan stage once the taps and end caps
+stand. It finds its registers by instance name among the sequential cells, clock gates excepted, and a slice that
+matches no register stops the floorplan. Every register it places is fixed (FIRM, written as FIXED in DEF), and its
+site, the lower left corner of the cell in um, is written to slice_sites.tsv. The counts below are those of the
+current layout (the tile of 068d19d and the top of da60af8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 26 10 30
+
+   * - Level
+     - Slice
+     - Instance names
+     - Registers
+     - Column
+   * - Tile
+     - ``hop``
+     - ``hop_*``
+     - 82
+     - First column at the core's west edge
+   * - Tile
+     - ``skid_0`` to ``skid_11``
+     - ``g_skid[e].*``
+     - 130 each
+     - One column per entry, east of the hop column
+   * - Tile
+     - ``add0_stage1`` to ``add0_stage4``
+     - ``u_add0.s1_*``, ``s2_*``, ``s3_*``, ``out_*``
+     - 139, 139, 194, 71
+     - At 0.08, 0.22, 0.36 and 0.48 of the datapath width
+   * - Tile
+     - ``delay_0`` to ``delay_3``
+     - ``g_delay[i].*``
+     - 65 each
+     - At 0.13, 0.27, 0.42 and 0.53
+   * - Tile
+     - ``add1_stage1`` to ``add1_stage4``
+     - ``u_add1.s1_*``, ``s2_*``, ``s3_*``, ``out_*``
+     - 139, 139, 194, 70
+     - At 0.61, 0.72, 0.84 and 0.96
+   * - Top
+     - Pass-through
+     - ``u_ldpass.out_data``, ``out_be``, ``out_valid``
+     - 577
+     - 26 columns of 23 rows in the band, centred on the spine
+   * - Top
+     - Intake
+     - ``u_intake.s1_data[i]``
+     - 1,024
+     - West edge, in the row of ``op_data[i]``
+   * - Top
+     - Handshake
+     - The flop that drives ``op_ready``, ``seed_ready``, ``res_valid`` or ``apb_pready``
+     - 4
+     - Beside its pin, west for ``op_ready`` and east for the others
+
+In the tile the columns are 1.65 um apart (the width of ``SDFHx1``, 1.35 um, plus 0.3 um). The hop register takes
+the first column and each skid entry the next one. After one empty column the datapath slices share the rest of the
+core's width, each centred at its fraction of that width. Within a slice the registers are ordered by the bit index
+at the end of their name, then by name, and spread evenly from the bottom row to the top of the core's 208 rows. A
+slice of more registers than 85% of the rows is split over neighbouring columns at a pitch of the widest flop
+plus two sites, so the third stage of each adder takes two columns. A register whose site is taken by a tap, an
+end cap or an earlier slice moves to the nearest free site within 16 sites in its row.
+
+At the top, bit k of the pass-through register (data 0 to 511, byte enables 512 to 575, valid 576) stands in column
+k / 23 and row k mod 23, counted up from the band's lower edge in the rows that cross the spine. The 26 columns share
+the 36.93 um of the pins and are centred on the spine, each under the middle pin of its 23 bits, so every bit wires
+almost straight from ``ld_in`` through its flop to ``ld_out``. In each row a flop takes its column's site or the
+next free site east of it. An intake flop takes the first free site from four sites inside the core's west edge, in
+its pin's row or the nearest row within six. The handshake flops are found by tracing back from the port through at
+most three cells of one input each.
+
+The script can be run alone on a floorplan database that holds its taps and no placed standard cells:
+
+.. code-block:: sh
+
+   make slices-tile SLICE_DB=build/copy/2_3_floorplan_tapcell.odb
+   make slices-top SLICE_DB=build/copy/2_3_floorplan_tapcell.odb SLICE_OUT=build/slices/trial
+
+Each target writes slices.odb, slice_sites.tsv and slices.log to ``SLICE_OUT`` (build/slices/vred_tile or
+build/slices/vred by default) and never writes into the flow's results. Flops that an earlier run fixed are
+released first, so a copy of the flow's 2_3_floorplan_tapcell.odb gives the sites that the flow's own run wrote. On
+copies of that database for the tile of 068d19d and the top of da60af8, both targets wrote a sites file equal byte
+for byte to the flow's slice_sites.tsv (2,987 and 1,605 registers), and every instance stood where it stands in
+the flow's database.
+
+In the routed database at least 95% of the slice registers must lie within 1 um of their sites. The own checks
+measure 2,987 of 2,987 in the tile and 1,605 of 1,605 at the top (own_checks, on the routed tile of 068d19d and
+the top of da60af8, run E).
 
 Power
 -----
