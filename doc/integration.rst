@@ -1,0 +1,543 @@
+Integration of vred
+===================
+
+``vred`` is a hard block of 370.224 x 187.380 um in ASAP7, built for clk_core at 800 MHz at the slow corner (SS,
+0.63 V, 100 C). It contains eight instances of the hardened tile ``vred_tile`` (58.320 x 58.320 um) in two rows, 18
+SRAMs (``fakeregfile_128x64``) in the band between the rows, and its own standard cells. It has two clocks, one
+reset for each, one supply pair (VDD and VSS) and no analog or pad cells. Its behaviour at the ports is given in
+the interface specification.
+
+Unless a row says otherwise, the figures below come from the routed top of commit da60af8 and its whole sign-off
+run (top_signoff, run E), with the tile of 068d19d whose fourth whole run (tile_signoff) passed on da60af8. Pin
+positions were read from the routed DEF of that layout. Positions are in um from the lower left corner of the
+die, and a pin's position is its centre. Figures that pass through an SRAM rest on its typical-only view and are
+estimates.
+
+Pins
+----
+
+Every signal pin lies on the die edge. The west and east pins are on M4 (0.084 x 0.024 um), at least two M4 tracks
+(0.096 um) apart. The scan pins of the tiles' chains are on M5 (0.024 x 0.084 um) on the south and north edges. The
+load-return pins are on M7 (0.032 x 0.400 um) at the M7 pitch of 0.064 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 40 7 44
+
+   * - Edge
+     - Ports
+     - Layer
+     - Position
+   * - West
+     - ``op_data[511:0]`` (elements 0 to 7)
+     - M4
+     - y 3.180 to 59.436, beside the south tile row
+   * - West
+     - ``op_data[1023:512]`` (elements 8 to 15)
+     - M4
+     - y 127.980 to 184.236, beside the north tile row
+   * - West
+     - ``op_valid``, ``op_ready``, ``op_mask``, ``op_tag``, ``op_mode``, ``op_first``, ``op_last``
+     - M4
+     - y 111.660 to 114.252, in this order
+   * - West
+     - ``clk_core``, ``rst_core_n``, ``scan_en``, ``scan_mode``
+     - M4
+     - y 104.844, 104.940, 105.036 and 105.132
+   * - West
+     - ``scan_in[38:32]``, ``scan_out[38:32]``
+     - M4
+     - y 121.260 to 122.508, each input beside its output
+   * - East
+     - ``seed_*``, ``res_*``
+     - M4
+     - y 45.996 to 60.396, beside the south tile row
+   * - East
+     - ``scan_in[39]``, ``scan_out[39]``
+     - M4
+     - y 104.556 and 104.652
+   * - East
+     - ``pclk``, ``rst_apb_n``
+     - M4
+     - y 126.828 and 126.924
+   * - East
+     - ``apb_*``
+     - M4
+     - y 127.020 to 184.236, beside the north tile row
+   * - South
+     - ``ld_in_data``, ``ld_in_be``, ``ld_in_valid``
+     - M7
+     - x 215.696 to 252.560, y 0 to 0.400
+   * - South
+     - ``scan_in`` and ``scan_out`` of chains 0 to 15 (tiles 0 to 3)
+     - M5
+     - x 161.196 to 161.868 (tile 0), 203.436 to 204.108 (tile 1), 286.476 to 287.148 (tile 2), 349.164 to
+       349.836 (tile 3)
+   * - North
+     - ``ld_out_data``, ``ld_out_be``, ``ld_out_valid``
+     - M7
+     - x 215.696 to 252.560, y 186.980 to 187.380
+   * - North
+     - ``scan_in`` and ``scan_out`` of chains 16 to 31 (tiles 4 to 7)
+     - M5
+     - x 305.964 to 306.636 (tile 4), 264.204 to 264.876 (tile 5), 180.684 to 181.356 (tile 6), 117.996 to
+       118.668 (tile 7)
+
+Within each range the order of the bits is the one that the pin placer chose. The exact positions are in the
+abstract (``vred.lef``).
+
+The load-return pins run bit for bit from ``ld_in`` to ``ld_out``, so that blocks above and below can abut on the
+same M7 tracks. Bit k of the 577-bit bus (data 0 to 511, byte enables 512 to 575, valid 576) is centred at x =
+215.696 + 0.064 k on both edges. In the routed DEF all 577 pairs share their x position and layer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Bit
+     - k
+     - ``ld_in`` x
+     - ``ld_out`` x
+   * - ``data[0]``
+     - 0
+     - 215.696
+     - 215.696
+   * - ``data[511]``
+     - 511
+     - 248.400
+     - 248.400
+   * - ``be[0]``
+     - 512
+     - 248.464
+     - 248.464
+   * - ``be[63]``
+     - 575
+     - 252.496
+     - 252.496
+   * - ``valid``
+     - 576
+     - 252.560
+     - 252.560
+
+The bus is centred on the spine between tile columns 1 and 2 (x 234.144), and its flops stand in bit order in the
+band directly between the two pin rows.
+
+The tile's pins face the top only. Its ring input (82 pins) is on M4 on the west edge and its ring output on M4 on
+the east edge, at the same y bit for bit (3.228 to 55.068, 0.624 um apart). Its feed, inject, clock, reset and
+scan pins (234) are on M5 on the north edge. The tiles of the north row are rotated by 180 degrees, so their north
+edge faces the band too.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - Clock
+     - Period
+     - Notes
+   * - ``clk_core``
+     - 1.25 ns
+     - All logic but the APB registers, the tiles and the SRAMs included. Setup uncertainty 30 ps, hold 8 ps.
+   * - ``pclk``
+     - 5.0 ns
+     - APB registers of ``u_apb``. Asynchronous to clk_core. All crossings are inside the block, through
+       two-flop synchronizers.
+   * - both, mode ``shift``
+     - 10 ns
+     - Scan shift with ``scan_en`` and ``scan_mode`` at 1
+
+Both clocks must run while their resets are asserted. The budgets below count from the mean arrival of the clock at
+the block's registers. In run E sign-off measured a clk_core latency of 467 ps, a skew of 34.5 ps and a slew of
+35.7 ps at SS. The own checks on the same layout found the 1,794 clk_core registers at the ports clocked 490.0 to
+519.8 ps into the tree at SS and 306.2 to 339.4 ps at FF (own_checks, da60af8).
+
+Port timing
+-----------
+
+A budget is the delay outside the block, counted from the mean clock arrival at the registers. What is left inside
+is the period less the 30 ps of setup uncertainty and the budget. The earliest arrival is taken as 0 at every
+port. Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output drives 5 fF. These are the functional
+budgets of constraints/vred.func.sdc.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 10 10 44
+
+   * - Ports
+     - Clock
+     - Budget
+     - Inside
+     - At the boundary
+   * - ``op_data``, ``op_mask``, ``op_mode``
+     - clk_core
+     - 450 ps in
+     - 770 ps
+     - Intake register ``u_intake.s1_*``. The 1,024 data flops are fixed in the row of their pin.
+   * - ``op_valid``, ``op_tag``, ``op_first``, ``op_last``
+     - clk_core
+     - 450 ps in
+     - 770 ps
+     - Intake register, and a few gates in front of the credit count and the ``op_ready`` flop
+   * - ``op_ready``
+     - clk_core
+     - 450 ps out
+     - 770 ps
+     - Flop fixed beside the pin
+   * - ``seed_data``, ``seed_tag``, ``seed_valid``
+     - clk_core
+     - 500 ps in
+     - 720 ps
+     - Seed register ``u_seed.s1_*``. ``seed_valid`` is ANDed with ``seed_ready`` in front of it.
+   * - ``seed_ready``, ``res_valid``
+     - clk_core
+     - 500 ps out
+     - 720 ps
+     - Flops fixed beside their pins
+   * - ``res_data``, ``res_flags``, ``res_tag``
+     - clk_core
+     - 500 ps out
+     - 720 ps
+     - Result port register
+   * - ``res_ready``
+     - clk_core
+     - 500 ps in
+     - 720 ps
+     - Not registered. It enables the load of the result port register and the advance of the result FIFO.
+   * - ``ld_in_*``
+     - clk_core
+     - 550 ps in
+     - 670 ps
+     - Pass-through flops ``u_ldpass.out_*``, no logic and no reset
+   * - ``ld_out_*``
+     - clk_core
+     - 550 ps out
+     - 670 ps
+     - Straight from the pass-through flops
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``
+     - pclk
+     - 2.0 ns in
+     - 2.97 ns
+     - Not registered. Address decode and access control in front of the APB registers.
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - pclk
+     - 2.0 ns out
+     - 2.97 ns
+     - Flops, ``apb_pready`` fixed beside its pin
+   * - ``scan_in[38:0]``, ``scan_out[38:0]``
+     - clk_core
+     - 500 ps
+     -
+     - First and last flop of each chain. Setup is not checked in functional mode, where the ports are static.
+   * - ``scan_in[39]``, ``scan_out[39]``
+     - pclk
+     - 2.0 ns
+     -
+     - As above, on pclk
+   * - ``rst_core_n``, ``rst_apb_n``
+     - own clock
+     - 1.25 ns, 5.0 ns
+     -
+     - First flop of ``u_rst_core`` or ``u_rst_apb``. The path is held to one period of its clock, with no hold
+       check, and reaches no other flop.
+   * - ``scan_en``, ``scan_mode``
+     -
+     -
+     -
+     - Held at 0 in functional use. Sign-off times the functional mode with both at 0.
+
+In mode ``shift`` (constraints/vred.shift.sdc) both clocks have a period of 10 ns, the scan ports have a budget of
+4.0 ns in and out, the functional ports keep their functional budgets, and the reset ports are held to one shift
+period.
+
+In run E the top met setup with +122.5 ps at SS and hold with +8.0 ps at FF, and sign-off's port skew was 21.9 ps
+against its limit of 62.5 ps. Flat timing across the hierarchy met setup with +43.1 ps and hold with +9.2 ps in
+functional mode, and hold with +9.2 ps in shift (own_checks, da60af8).
+
+Resets
+------
+
+Each domain has its own active-low reset port, sampled by three flops on its own clock, on assertion as well as on
+release. With E the first rising edge that samples the port low and R the first that samples it high, the
+handshake outputs of the domain clear on edge E + 2, the rest of the domain is reset on edge E + 3, and both leave
+reset on edge R + 3. All resets act synchronously, and the clock of the domain must run while its reset is low.
+With ``scan_mode`` at 1 both resets come straight from their ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - 
+     - ``rst_core_n`` alone
+     - ``rst_apb_n`` alone
+     - Both together
+   * - Outputs cleared on E + 2
+     - ``op_ready``, ``seed_ready``, ``res_valid``
+     - ``apb_pready``, ``apb_prdata``, ``apb_pslverr``
+     - All six
+   * - State
+     - Every reduction, buffered beat, seed and result is dropped and every tag is idle. ERR, ERR_TAG and the
+       counters return to 0.
+     - CTRL returns to 0x0000_0001 on E + 3. An access in progress is abandoned unless it completes by E + 2.
+     - All of it. The core takes the reset value of CTRL.
+   * - Other domain
+     - The APB side keeps running. ID and CTRL stay accessible, and a core register access ends with
+       ``apb_pslverr``.
+     - The core keeps running and counting with its copy of CTRL.
+     -
+   * - Load-return bus
+     - Keeps passing
+     - Keeps passing
+     - Keeps passing
+   * - After the release
+     - ``op_ready`` and ``seed_ready`` can rise at most 30 ns after ``rst_core_n`` rises, once the core holds a
+       fresh copy of CTRL with ``ENABLE`` set.
+     - An access may start in the first pclk cycle and takes at most 3 added wait states.
+     - As for each alone
+   * - Least length
+     - 2 clk_core cycles, and 4 for the APB side to see it
+     - 2 pclk cycles
+     - 4 pclk cycles (20 ns, 16 clk_core cycles)
+
+At power-up both resets must be held low together for at least 4 pclk cycles with both clocks running, because the
+crossings' synchronizers have no reset and must be flushed before the core takes its copy of CTRL. A four-state
+simulation with both held for only 2 or 3 cycles left ``op_ready`` and ``seed_ready`` unknown after the release.
+
+Scan
+----
+
+The block is full scan with 40 chains. ``scan_en`` is the shift enable of every scan flop and the test enable of
+every clock gate. ``scan_mode`` takes the resets around their synchronizers. Both must be 0 in functional use. In
+shift both are 1 and both clocks run at 10 ns. Each chain stays within one clock domain, so there is no lockup
+latch. The library's scan flop has only an inverting output, so a chain of odd length inverts its data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 14 26 20
+
+   * - Chains
+     - Flops each
+     - Clock
+     - Ports
+     - Inverts
+   * - 4k and 4k + 2 (chains 0 and 2 of tile k)
+     - 780
+     - clk_core
+     - South edge beside tile k for k = 0 to 3, north edge for k = 4 to 7
+     - no
+   * - 4k + 1 and 4k + 3 (chains 1 and 3 of tile k)
+     - 781
+     - clk_core
+     - As above
+     - yes
+   * - 32
+     - 4,053
+     - clk_core
+     - West edge
+     - yes
+   * - 33 to 38
+     - 4,054
+     - clk_core
+     - West edge
+     - no
+   * - 39
+     - 62
+     - pclk
+     - East edge
+     - no
+
+The 40 chains hold 53,415 flops, every scan flop of the routed netlist. A four-state simulation of the routed
+netlists shifted a pattern through every chain and returned it after exactly the chain's length (own_checks,
+da60af8). The chains are stitched by location in the layout, and their order is traced from the netlist
+(``vred.v`` and ``vred_tile.v``). The RTL ties ``scan_out`` to 0. The project has no run of test pattern
+generation on record, so no fault coverage is known.
+
+Power
+-----
+
+The supply pins of the block are its M9 straps. The grid below them is a mesh on M8 and M9, M5 straps, and M1 and
+M2 rails under the rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 12 16 46
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch per net
+     - Position
+   * - M9
+     - vertical
+     - 2.0 um
+     - 6.48 um
+     - VSS from x 4.16 to 367.04 (57 straps), VDD from x 7.40 to 363.80 (56 straps), over y 2.151 to 185.229
+       (VSS) and 185.860 (VDD). These are the supply pins.
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 5.4 um
+     - VSS from y 4.16 to 182.36, VDD from y 6.86 to 185.06, 34 straps each
+   * - M5
+     - vertical
+     - 0.12 um
+     - 2.7 um
+     - Over the top's own rows. Over each SRAM every 0.96 um, over each tile the tile's own straps every 5.4
+       um.
+   * - M1, M2
+     - horizontal
+     - 0.018 um
+     - 0.54 um
+     - Rails under the rows
+
+Via stacks from M5 to M8 leave M6 and M7 free for signals. The static drop limit of 3% per rail is shared between
+the levels, 1% in the tile and 2% at the top. Sign-off's analysis took the supply from planned pads of 16 um every
+50 um on each rail, with VDD and VSS offset by 25 um in both directions, until the chip's bump map is known. Each
+pad feeds the M9 straps of its net within 8 um of its centre at three points 5.33 um apart. These points are listed
+in the sign-off configuration of the top (``[power]``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 16 34
+
+   * - Net
+     - Pad centres
+     - Pads
+     - Feed points on M9
+   * - VDD
+     - x = 25 + 50i, y = 25 + 50j
+     - 28 (7 x 4)
+     - 204
+   * - VSS
+     - x = 50 + 50i, y = 50 + 50j
+     - 21 (7 x 3)
+     - 162
+
+With these pads the drop was 1.60% (11.2 mV) on VDD and 1.48% (10.3 mV) on VSS at the top (run E), and 0.20%
+(1.41 mV) in the tile (tile_signoff). The analysis counted each tile at the 4.55 mW of its own run and each SRAM
+at 4 mW, so the top's figures are estimates. A bump map with fewer or farther feed points than these needs the
+analysis repeated.
+
+SRAM power
+~~~~~~~~~~
+
+The drop analysis counts 4 mW for each SRAM, 72 mW for the 18. The estimate of the SRAMs' power, parked SRAMs
+included, is in the plan, section Power. Sign-off's power on its workload in run E was 228.2 mW at TT, of which
+188.5 mW is its estimate for the SRAMs. That is about 10.5 mW for each SRAM, against the 4 mW that the drop
+analysis assumed.
+
+Layers and keep-outs
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 24 38
+
+   * - Level
+     - Signals
+     - Supply
+     - Free for the level above
+   * - ``vred_tile``
+     - M2 to M5, clock from M4
+     - M1 and M2 rails, M5 straps (the supply pins)
+     - M6 to M9 over the whole tile. Its abstract blocks M1 to M5.
+   * - ``vred``
+     - M2 to M7, clock from M4
+     - M8 and M9 mesh, M9 straps (the supply pins)
+     - None. The block uses every layer up to M9 over its whole die, and the chip's signals cannot cross it.
+
+At the top, M6 over the tile rows carries the intake bus (lanes 0 to 7 over the south row, 8 to 15 over the north
+row), and M7 over the spine carries the load-return bus in a corridor about 50 um wide. The SRAMs block M1 to M4 and
+keep a halo of 1.08 um. The channels of 4.32 um between tile columns have no rows and carry the ring wires.
+
+Views
+-----
+
+``make views`` writes the hand-off views of each level into build/views/vred_tile/ and build/views/vred/. The
+manifest.txt in each folder lists every file with its corner or mode, its sha256 and the commit it was built from.
+The SRAM has a typical view only, so its arcs are the same in every corner and carry a derate of 0.90 and 1.10 in
+the constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 18 12
+
+   * - File
+     - Contents
+     - Corner or mode
+     - Commit
+   * - ``<level>.gds``
+     - Layout. The top's is merged with the tile's.
+     -
+     - see manifest.txt
+   * - ``<level>.lef``
+     - Abstract with pins, supply pins and blockages
+     -
+     - see manifest.txt
+   * - ``<level>_slow.lib``
+     - Timing model
+     - SS, 0.63 V, 100 C
+     - see manifest.txt
+   * - ``<level>_typ.lib``
+     - Timing model
+     - TT, 0.70 V, 25 C
+     - see manifest.txt
+   * - ``<level>_fast.lib``
+     - Timing model
+     - FF, 0.77 V, 0 C
+     - see manifest.txt
+   * - ``<level>.v``
+     - Routed netlist with the scan chains
+     -
+     - see manifest.txt
+   * - ``<level>_slow.spef``
+     - Parasitics of the routed level
+     - SS
+     - see manifest.txt
+   * - ``<level>_typ.spef``
+     - Parasitics of the routed level
+     - TT
+     - see manifest.txt
+   * - ``<level>_fast.spef``
+     - Parasitics of the routed level
+     - FF
+     - see manifest.txt
+   * - ``<level>.func.sdc``
+     - Constraints of functional mode
+     - func
+     - see manifest.txt
+   * - ``<level>.shift.sdc``
+     - Constraints of scan shift
+     - shift
+     - see manifest.txt
+   * - ``manifest.txt``
+     - Corner or mode, sha256 and commit of each file above
+     -
+     -
+
+Setup is signed off at the slow corner and hold at the fast corner. The tile's abstract and its three timing
+models were written and read by the top's own flow and sign-off runs. No run on record has written or read the
+top's views.
+
+Open items
+----------
+
+These are open at both levels, with the figures of the runs named above.
+
+- Size: the top's own logic is 89,055 cells (run E), against a planned 28,000 and a ceiling of 42,000, mostly in
+  the scheduler's tree engine. The top's sign-off configuration has since raised the ceiling to 179,000
+  (aa8e3e1), and runs/ records no sign-off run with that ceiling.
+- DRC: no marker outside the rules that stock blocks break too, on the windows that sign-off draws (all of the
+  tile, and 145 of the top's 722 windows twice with different seeds). The top's other windows were not checked.
+- LVS: passed as far as sign-off traces it (metal and vias to the pins of the cells and blocks). The kit has no
+  device-level deck.
+- Antenna: the kit has no antenna rules, and no antenna check was run.
+- IR: within the shares, but with the SRAMs at an estimated 4 mW each and the planned pads in place of the chip's
+  bump map.
+- Crosstalk: not analysed. The layout tool's crosstalk repair is off at the top, and sign-off times without
+  coupling.
+- Mutants: five survive at the top. Each was traced to a case that the specification allows or that no legal
+  sequence reaches, by reasoning and a probe rather than a proof.
+- Setup and hold: met at both levels. Hold repair after global routing inserts about 5,300 buffers at the top
+  for endpoints within its 8 ps margin.
