@@ -184,3 +184,20 @@ checks-selftest: $(CHECK_TILE_DEF) $(CHECK_TILE_NETLIST) $(CHECK_TILE_SITES) $(C
 	$(call must_fail,channel,MISS  channels,checks-top-targets CHECK_TOP_DEF=$(SELFTEST)/wide_channel.def); \
 	$(call must_fail,outline,MISS  outline,checks-top-targets CHECK_ASPECT="2.5 3.0"); \
 	if [ $$failed -ne 0 ]; then echo "checks-selftest failed"; exit 1; fi; echo "checks-selftest passed"
+
+# SRAM accesses on the sustained runs of the testbench, and their power from the SRAM's Liberty view
+POWER_OUT := build/power
+POWER_TESTS := workload tree_long
+POWER_BENCH = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+
+$(POWER_OUT)/%/trace.txt: FORCE $(CHECKS)/cells/cells.f
+	rm -rf $(@D) && mkdir -p $(@D)
+	(cat $(CHECKS)/cells/cells.f; realpath $(CHECK_RTL) $(POWER_BENCH) tb/vred_tb_sram_count.sv) > $(@D)/files.f
+	($(call simulate,$(@D),$(@D)/files.f,vred_tb,,+test=$* +cases=$(abspath tests/cases) +sram_trace=trace.txt,rtl)) \
+	  || (grep -v warning $(@D)/sim.log | tail -5; exit 1)
+	grep -h "window\|^tree of\|^FIGURE\|^BENCH" $(@D)/sim.log
+
+.PHONY: sram-power
+sram-power: $(foreach test,$(POWER_TESTS),$(POWER_OUT)/$(test)/trace.txt)
+	python3 flow/sram_power.py --lib $(CHECK_SRAM_LIB) $(foreach test,$(POWER_TESTS),--run $(test)=$(POWER_OUT)/$(test)) \
+	  | tee $(POWER_OUT)/sram_power.txt
