@@ -960,19 +960,79 @@ grid ends on M5, and the M5 straps are the tile's supply pins, so M6 and M7 over
 signals. The top has the same rails, M5 straps at a pitch of 2.7 um in its own area, and a mesh on M8 (1.6 um straps
 every 5.4 um for each net) and M9 (2.0 um straps every 6.48 um for each net), the widest the rules allow. Via stacks
 from M5 to M8 leave M6 and M7 free. The mesh drops onto the tiles' M5 straps and onto M5 straps at a pitch of 0.96
-um over each SRAM's M4 supply bars. Each SRAM draws its 4 mW through the via stacks where those straps meet M8. At a
+um over each SRAM's M4 supply bars. Each SRAM draws its current through the via stacks where those straps meet M8. At a
 pitch of 1.92 um the static analysis put the east SRAM's supply pin 14.1 mV low, against at most 9.4 mV for the
 cells around it, so the pitch was halved to double the stacks. The M9 straps are the block's supply pins. The
 analysis takes the supply from pads of 16 um every 50 um on each rail, with the VDD and VSS pads offset by 25 um
 (planned, until the chip's bump map is known).
 
 The static IR drop limit of 3% per rail is shared between the levels, whose drops add: 1% in the tile and 2% at the
-top. The top's analysis counts 4 mW for each SRAM (72 mW for the 18). A first static analysis of the placed top at
-the slow corner, with 12 to 18 mW for each tile and no clock tree, gives a drop of 1.21% on VDD and 1.82% on VSS,
-within the top's 2%. Sign-off's analysis of the routed top, with each tile at the 4.55 mW of its own run, gives
-1.60% on VDD and 1.48% on VSS with the denser SRAM straps (2.02% and 1.95% before them). The SRAM's power view is
-typical only, so these figures are estimates. The platform gives M8
-and M9 no resistance, and the flow sets their resistance from the extraction rules before its drop analysis.
+top. Sign-off's analysis adds 4 mW to the Liberty power of each SRAM (see SRAM power below). A first static analysis
+of the placed top at the slow corner, with 12 to 18 mW for each tile and no clock tree, gives a drop of 1.21% on VDD
+and 1.82% on VSS, within the top's 2%. Sign-off's analysis of the routed top, with each tile at the 4.55 mW of its
+own run, gives 1.60% on VDD and 1.48% on VSS with the denser SRAM straps (2.02% and 1.95% before them). The SRAM's
+power view is typical only, so these figures are estimates. The platform gives M8 and M9 no resistance, and the flow
+sets their resistance from the extraction rules before its drop analysis.
+
+SRAM power
+~~~~~~~~~~
+
+The SRAM's Liberty view is typical only, so every figure in this section is an estimate. The view puts the
+internal energy on the clock pins, 1.345 pJ on each rise and each fall of ``rclk`` and of ``wclk``, with the same
+value at both table points (9 and 227 ps of input slew), and gives 128.9 uW of leakage. A read is counted as one
+cycle of ``rclk`` (2.69 pJ) in a cycle in which ``ren_in`` is 1 at the rising edge of clk_core, and a write as one
+cycle of ``wclk`` (2.69 pJ) in a cycle in which ``wen_in`` is 1. The wrapper ties these enables to ``rd_en`` and
+``wr_en`` (``park_a_*``, ``park_b_*`` from the scheduler, ``lane_rd_en[k]`` from feeder k for lanes 2k and 2k+1,
+``lane_wr_en`` from the intake). The power of one SRAM at 800 MHz is then 0.8 GHz x (reads per cycle + writes per
+cycle) x 2.69 pJ + 128.9 uW.
+
+The accesses were counted over the windows in which the testbench measures its throughput figures, with ``make
+sram-power`` at 30af3d6. In the ordered window of ``workload`` (2,271 cycles at one beat per cycle) each operand
+SRAM is written in every cycle and read in 99.2% of them, park SRAM A is read and written in 41% of the cycles and
+park SRAM B in 28%. In the two long trees of ``tree_long`` (7,168 cycles each at 0.5 beat per cycle) each operand
+SRAM is read and written in half of the cycles and the park SRAMs are idle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 13 13 14 13 13
+
+   * - Run and window
+     - Park SRAM A
+     - Park SRAM B
+     - 16 operand SRAMs
+     - Operand SRAM, each
+     - All 18
+   * - ``workload``, ordered window
+     - 1.89 mW
+     - 1.35 mW
+     - 70.6 mW
+     - 4.42 mW
+     - 73.9 mW
+   * - ``tree_long``, trees of 4,096 and 4,097 beats
+     - 0.13 mW
+     - 0.13 mW
+     - 36.5 mW
+     - 2.28 mW
+     - 36.8 mW
+   * - Clock pins charged at every edge, any run
+     - 4.43 mW
+     - 4.43 mW
+     - 70.9 mW
+     - 4.43 mW
+     - 79.8 mW
+
+The 4 mW per SRAM set for the drop analysis is conservative for both park SRAMs and for the operand SRAMs under tree
+traffic. It is not conservative for the operand SRAMs under the sustained ordered workload, which come to 4.42 mW,
+10% above it. The view's clock tables carry no condition on the enables, so a power tool charges them at every edge
+and gives 4.43 mW for each SRAM whatever the traffic, as the last row shows.
+
+Sign-off's power check of run E (da60af8) gives 228.2 mW for the block at the typical corner (TT), mode func, on
+the whole run ``test=workload`` (6,610 cycles of clk_core at 1.25 ns, start-up and the mixed part included),
+simulated at gate level on the routed netlist. It counts each SRAM from its Liberty view at every edge (4.44 to
+4.47 mW, 80.2 mW for the 18) and adds the 4 mW of its ``macro_mw`` setting on top, so the SRAMs stand at 8.45 mW
+each and 152.2 mW together. The rest is 36.4 mW for the eight tiles at the 4.55 mW of their own run and 39.6 mW of
+the top's own cells. The static drop analysis takes the same instance powers, so its 1.60% on VDD rests on nearly
+twice the largest SRAM estimate above. Counted once, from the Liberty view alone, the block would come to 156.2 mW.
 
 Tile port budgets
 -----------------
