@@ -38,11 +38,6 @@ printf 'read_db %s\nwrite_def %s\nwrite_verilog -remove_cells {TAPCELL*} %s\n' $
 $(PNR_EXE) -exit $(2).tcl > $(2).log 2>&1
 endef
 
-# a layout script that takes its inputs from the environment: $(call layout_script,script,log)
-define layout_script
-$(PNR_EXE) -threads $(THREADS) -exit $(1) > $(2) 2>&1
-endef
-
 # timing view of one corner, and the abstract: $(call write_views,odb,spef,sdc,libraries,lib,lef)
 define write_views
 VIEW_ODB=$(1) VIEW_SPEF=$(2) VIEW_SDC=$(3) VIEW_LIBS='$(4)' VIEW_LIB=$(5) $(if $(6),VIEW_LEF=$(6)) \
