@@ -1238,3 +1238,10 @@ size, because each adder takes about 3,300 cells rather than 6,000 and each skid
 clock gate in place of hold multiplexers. The top's own logic is about twice the plan, mostly in the scheduler's
 tables and the feeders' decision line and mask flops. The planned sizes are corrected to the counts, not padded or
 cut.
+
+At RTL freeze the planned sizes became the first synthesis: about 10,200 cells for the tile and about 89,500 of
+the top's own (89,517 in sign-off's count, 89,055 with buffers and ties aside). Each level's ceiling is twice its
+planned size, 20,400 cells for ``vred_tile`` and 179,000 for ``vred``, and the frozen outlines are bounds of their
+own (die area at most 3,401.3 um2 for the tile and 69,373 um2 for the top). Sign-off's size check on the layout of
+commit da60af8 counts 10,177 cells in the tile and 89,055 in the top, buffers and ties aside, and the dies are
+3,401.2 um2 and 69,372.6 um2.
