@@ -231,21 +231,22 @@ include flow/views.mk
 # the project's own checks: flat timing, scan shift, four-state reset and the targets
 -include checks/checks.mk
 
-# every level from its sources to GDS, then the whole sign-off of each and the own checks,
-# which all run even when an earlier one fails
-SIGNOFF_JOBS ?= 4
+# every level from its sources to GDS with its views and pictures, then the whole
+# sign-off of the tile, and the top's beside the own checks; every step runs even when
+# an earlier one fails. SIGNOFF_FLAGS=--release applies the release bars as well.
+SIGNOFF_JOBS ?= 11
+SIGNOFF_FLAGS ?= --record
 
 .PHONY: signoff
 signoff:
 	$(MAKE) final-tile views-tile
 	$(MAKE) final-top
-	$(MAKE) views
+	$(MAKE) views picture-tile picture-top
 	status=0; \
-	signoff run signoff/vred_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/vred_tile || status=1; \
-	signoff run signoff/vred.toml -j $(SIGNOFF_JOBS) --out build/signoff/vred || status=1; \
-	$(MAKE) checks-tile || status=1; \
-	$(MAKE) checks-top || status=1; \
-	$(MAKE) checks-selftest || status=1; \
+	signoff run signoff/vred_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vred_tile || status=1; \
+	{ $(MAKE) -k checks-tile checks-top checks-selftest > build/checks.log 2>&1; echo $$? > build/checks.status; } & \
+	signoff run signoff/vred.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vred || status=1; \
+	wait; cat build/checks.log; [ "$$(cat build/checks.status)" = 0 ] || status=1; \
 	exit $$status
 
 # the top's constraints on its synthesized netlist
