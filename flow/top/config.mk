@@ -51,10 +51,11 @@ export CTS_ARGS = -sink_clustering_enable -max_skew 25 -root_buf BUFx24_ASAP7_75
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 
-# A 20 ps margin, as in the tile, padded 14,500 endpoints (18,000 hold buffers),
-# most of them scan hops with 10 to 20 ps of slack. The top keeps 8 ps over its
-# estimates instead, and the tile keeps its own margin inside.
-export HOLD_SLACK_MARGIN = 8
+# A 20 ps margin, as in the tile, padded 14,500 endpoints (18,000 hold buffers).
+# At 8 ps, with the chains in tree order, the repair still padded about 1,200 ends
+# whose slack before it was 8 to 16 ps, as its wire estimates run pessimistic. The top
+# keeps 3 ps, the margin of its repair on extracted wires, and the tile its own inside.
+export HOLD_SLACK_MARGIN = 3
 
 # routing: repair on extracted wires, from the layout tool's settings (TOOL_POST_ROUTE_TCL)
 export POST_DETAIL_ROUTE_TCL = $(TOOL_POST_ROUTE_TCL)

@@ -31,7 +31,11 @@ foreach port [$block getBTerms] {
 }
 
 source [file join [file dirname [info script]] scan_reorder.tcl]
+source [file join [file dirname [info script]] sram_clocks.tcl]
 
 estimate_parasitics -placement
+if {[info exists ::env(TOOL_POST_CTS_TCL)]} {
+  source $::env(TOOL_POST_CTS_TCL)
+}
 repair_timing_helper
 detailed_placement
