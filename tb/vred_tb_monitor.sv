@@ -219,6 +219,71 @@ module vred_tb_monitor #(
     end
   end
 
+  // seed port bound
+  // A waiting seed is written at the latest when the slot left empty for it passes the head, 75 cycles after that
+  // slot's decision. The four queued seeds get such slots behind at most 72 tree claims that park ordered occupants.
+  localparam int SLOT_TRIP = 75;
+  localparam int SEED_QUEUE = 4;
+  localparam int RING_SLOTS = 72;
+  localparam int SEED_LOW_BOUND = RING_SLOTS + SEED_QUEUE + SLOT_TRIP;
+
+  // the core holds a written CTRL 10 pclk cycles after the write completes, and the ports follow a cycle later
+  localparam int CTRL_SETTLE_PCLKS = 11;
+
+  int      ctrl_settle = CTRL_SETTLE_PCLKS;
+  bit      enable_seen = 0;
+  bit      results_flowing = 0;
+  bit      seed_armed;
+  int      seed_low = 0;
+  int      seed_low_longest = 0;
+  realtime seed_low_longest_end = 0;
+  bit      seed_low_reported = 0;
+
+  always @(posedge pclk) begin
+    if (!rst_apb_n || (apb_psel && apb_pwrite)) begin
+      ctrl_settle <= CTRL_SETTLE_PCLKS;
+    end else if (ctrl_settle > 0) begin
+      ctrl_settle <= ctrl_settle - 1;
+    end
+  end
+
+  // ENABLE set and the copy valid: taken as shown by a ready output after the last reset and CTRL write. Results
+  // cannot meet a full FIFO, and so are never parked as done, once res_ready has stayed 1 since the port was empty.
+  always @(posedge clk_core) begin
+    if (!rst_core_n || ctrl_settle > 0) begin
+      enable_seen = 0;
+    end else if (op_ready === 1'b1 || seed_ready === 1'b1) begin
+      enable_seen = 1;
+    end
+    if (!rst_core_n || res_ready !== 1'b1) begin
+      results_flowing = 0;
+    end else if (res_valid !== 1'b1) begin
+      results_flowing = 1;
+    end
+    seed_armed = rst_core_n && enable_seen && ctrl_settle == 0 && results_flowing;
+
+    if (seed_armed && seed_ready === 1'b0) begin
+      seed_low++;
+      if (seed_low > seed_low_longest) begin
+        seed_low_longest = seed_low;
+        seed_low_longest_end = $realtime;
+      end
+      if (seed_low > SEED_LOW_BOUND && seed_valid === 1'b1 && !seed_low_reported) begin
+        seed_low_reported = 1;
+        report($sformatf("seed_ready low for %0d cycles with a seed offered, over the bound of %0d", seed_low,
+                         SEED_LOW_BOUND));
+      end
+    end else begin
+      seed_low = 0;
+      seed_low_reported = 0;
+    end
+  end
+
+  final begin
+    $display("seed port: seed_ready low for at most %0d cycles while armed, ending at %0.3f ns (bound %0d)",
+             seed_low_longest, seed_low_longest_end, SEED_LOW_BOUND);
+  end
+
   // source rules and tag states
   typedef enum logic [1:0] {IDLE, SEEDED, OPEN, CLOSED} tag_state_t;
 
