@@ -68,7 +68,7 @@
       "+test=reset_core,reset_edge",
       "+test=reset_apb",
       "+test=apb,scan_run",
-      "+test=park_seed,starve",
+      "+test=park_seed,starve,seed_claim",
       "+test=misuse +monitors=0"
     ]
   },

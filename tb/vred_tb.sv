@@ -2290,6 +2290,90 @@ module vred_tb;
     end
   endtask
 
+  // seeds offered around the start of a tree stream that claims the beat slots of ordered reductions, while
+  // those park in every slot
+  int claim_tags = 100;
+  int claim_beats = 100;
+  int claim_warm_cycles = 600;
+  int claim_tree_beats = 36;
+  int claim_seeds = 4;
+  int claim_lead_first = -6;
+  int claim_lead_last = 9;
+  int claim_window = 200;
+  int claim_settle = 300;
+
+  task automatic run_seed_claim();
+    int parked [$];
+    int tree;
+    int first_seed;
+    int j;
+    int longest;
+    int longest_lead;
+
+    busy_target = claim_tags;
+    for (int k = 0; k < claim_tags; k++) begin
+      j = plan_synth(claim_beats, 0, k % 3 == 0 ? 1 : 0, 0);
+      commit_job(j);
+      parked.push_back(j);
+    end
+    while (busy_count < claim_tags) begin
+      settle();
+    end
+    cycles(claim_warm_cycles);
+
+    busy_target = TAGS;
+    longest = 0;
+    longest_lead = 0;
+    for (int lead = claim_lead_first; lead <= claim_lead_last; lead++) begin
+      seed_low_run = 0;
+      seed_low_longest = 0;
+      seed_watch = 1;
+
+      // the tree's beats have the operand port to themselves, and its own seed waits until the window is over
+      foreach (parked[k]) begin
+        job_hold[parked[k]] = 1;
+      end
+      if (lead < 0) begin
+        first_seed = plan_count;
+        for (int k = 0; k < claim_seeds; k++) begin
+          commit_job(plan_synth(1, 0, 0, 0));
+        end
+        cycles(-lead);
+      end
+      tree = plan_synth(claim_tree_beats, 1, 0, 0);
+      job_seed_after[tree] = 1;
+      job_seed_hold[tree] = 1;
+      commit_job(tree);
+      if (lead >= 0) begin
+        cycles(lead);
+        first_seed = plan_count;
+        for (int k = 0; k < claim_seeds; k++) begin
+          commit_job(plan_synth(1, 0, 0, 0));
+        end
+      end
+      wait_seeded(first_seed + claim_seeds - 1, claim_window);
+      cycles(claim_window);
+      foreach (parked[k]) begin
+        job_hold[parked[k]] = 0;
+      end
+
+      seed_watch = 0;
+      $display("seed_claim: first seed %0d cycles after the tree's first beat, seed_ready low for at most %0d cycles",
+               job_seed_cycle[first_seed] - job_first_cycle[tree], seed_low_longest);
+      if (seed_low_longest > longest) begin
+        longest = seed_low_longest;
+        longest_lead = job_seed_cycle[first_seed] - job_first_cycle[tree];
+      end
+      job_seed_hold[tree] = 0;
+      cycles(claim_settle);
+    end
+    $display("seed_claim: seed_ready low for at most %0d cycles, with the first seed %0d cycles after the tree's first beat",
+             longest, longest_lead);
+    if (longest == 0) begin
+      fail("seed_claim: no seed waited, so the run did not load the park write port");
+    end
+  endtask
+
   // an overlong tree closed by op_last, then a legal tree on another tag
   task automatic run_tree_over();
     int over;
@@ -2635,6 +2719,7 @@ module vred_tb;
         "reset_edge":   run_reset_edge();
         "tree_over":    run_tree_over();
         "park_seed":    run_park_seed();
+        "seed_claim":   run_seed_claim();
         "tree_store":   run_tree_store();
         "tree_deep":    run_tree_deep();
         "done_drain":   run_done_drain();
