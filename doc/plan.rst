@@ -667,6 +667,29 @@ Both bounds hold while no result is parked as done, as with ``res_ready`` held a
 port. A done-park of an ordered reduction frees its slot as a park does, but each tree result parked as done in a
 slot that tree work claims again adds one cycle to the bound.
 
+The testbench checks the 151-cycle bound in every run, including the run with the other monitors off. It counts
+the consecutive cycles in which ``seed_ready`` is low and fails when the count passes 151 while a seed is offered.
+The count runs only while the ports show the conditions above:
+
+- The core is out of reset, and ``op_ready`` or ``seed_ready`` has been 1 since the last core reset and since the
+  end of the last APB write (11 pclk cycles after it completes). ENABLE is then set and the copy is valid.
+- ``res_ready`` has stayed 1 since a cycle in which ``res_valid`` was 0. The result FIFO then held only results
+  already decided, fewer than nine. While it holds a result it passes one on in every cycle, and it gains at most
+  one in a cycle, so it cannot fill and no result is parked as done.
+
+Outside these conditions the count restarts, so a wait is checked over its armed part only. Each run prints the
+longest count it saw.
+
+The ``park_seed`` run reaches 79 cycles, the bound for every slot parking. The ``seed_claim`` run offers four seeds
+around the start of a tree stream that claims the beat slots of ordered reductions while every slot parks, and it
+reaches 79 cycles as well. It cannot reach the derived case of 72 tree claims in a row. A tree claim that parks an
+ordered occupant puts tree work in the slot, and when that slot is next at the head, 72 cycles later, it captures a
+tree value, which does not use the park write port, so the oldest waiting seed is written in that cycle. Each of
+the first four decisions after a wait begins is a continue, a park that leaves the slot empty or a tree claim, so
+each gives a waiting seed a cycle at most 75 cycles later. By this argument 79 cycles hold in general while no
+result is parked as done. The argument has not been checked beyond these runs, and the testbench keeps the bound
+of 151.
+
 Result port
 ~~~~~~~~~~~
 
@@ -680,11 +703,13 @@ Testbench runs
 
 The self-checking testbench compares every result with the vectors that the C model writes, matches results by
 tag, and checks the port rules with protocol monitors. A run is chosen with ``+test=NAME``. ``+monitors=0`` turns
-the monitors off for the misuse run, ``+cases=DIR`` names the vector folder and ``+seed=N`` the random seed.
+the monitors off for the misuse run, except the check of the seed port's bound. ``+cases=DIR`` names the vector
+folder and ``+seed=N`` the random seed.
 A run may chain several of the tests below, named with commas between them (``+test=tree_long,tree_over``), one
 after the other in one simulation. The sign-off takes twelve runs at most, so the project's list chains
 ``tree_long`` with ``tree_over`` and ``tree_deep``, ``tree_short`` with ``tree_store``, ``backpressure`` with
-``done_drain``, ``reset_core`` with ``reset_edge``, ``apb`` with ``scan_run`` and ``park_seed`` with ``starve``.
+``done_drain``, ``reset_core`` with ``reset_edge``, ``apb`` with ``scan_run`` and ``park_seed`` with ``starve`` and
+``seed_claim``.
 ``park_seed`` must come first: after ``starve`` it no longer fills the park write port (0.487 parks per cycle)
 and fails its own check on that.
 
@@ -754,6 +779,12 @@ and fails its own check on that.
        cycle, then seeds and reductions for the other 28 tags. ``seed_ready`` must stay within the bound for
        every slot parking while the added seeds wait, and within the general bound before them (see the seed
        port).
+   * - ``seed_claim``
+     - 100 ordered reductions of 100 beats round robin, so that the head parks in every cycle, then 16 rounds. In
+       each round the ordered beats are held, a 36-beat tree reduction takes the operand port and claims the beat
+       slots, and four seeds of one-beat ordered reductions are offered, from 6 cycles before to 9 cycles after
+       the tree's first beat. The tree's seed follows after the round. Each round prints the longest time for
+       which ``seed_ready`` stays low.
    * - ``tree_deep``
      - A core reset, which restarts the schedule count, then a tree reduction of 4,096 beats and one of 1,025
        beats whose last beat comes 7,000 cycles after its first. The level-11 value of the second reduction then

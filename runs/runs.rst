@@ -200,7 +200,8 @@ where the run was routed). Overflow is the global router's total. Cells exclude 
      - 88,268 cells of its own, 370.22 x 187.38 um
      - top_signoff
 
-Testbench and mutant runs are recorded in bench_and_mutants, and the first synthesis counts in first_synthesis.
+Testbench and mutant runs are recorded in bench_and_mutants and seed_bound, and the first synthesis counts in
+first_synthesis.
    * - tile, third whole sign-off, rebuilt on a new machine (068d19d)
      - tile
      - signed off (SIGNOFF PASS)
