@@ -685,8 +685,9 @@ around the start of a tree stream that claims the beat slots of ordered reductio
 reaches 79 cycles as well. It cannot reach the derived case of 72 tree claims in a row. A tree claim that parks an
 ordered occupant puts tree work in the slot, and when that slot is next at the head, 72 cycles later, it captures a
 tree value, which does not use the park write port, so the oldest waiting seed is written in that cycle. Each of
-the first four decisions after a wait begins is a continue, a park that leaves the slot empty or a tree claim, so
-each gives a waiting seed a cycle at most 75 cycles later. By this argument 79 cycles hold in general while no
+the first four decisions after a wait begins is a continue or a finish, which leave a cycle without a capture at
+once, a park that leaves the slot empty or a tree claim, so each gives a waiting seed a cycle at most 75 cycles
+later. By this argument 79 cycles hold in general while no
 result is parked as done. The argument has not been checked beyond these runs, and the testbench keeps the bound
 of 151.
 
