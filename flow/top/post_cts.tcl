@@ -33,9 +33,18 @@ foreach port [$block getBTerms] {
 source [file join [file dirname [info script]] scan_reorder.tcl]
 source [file join [file dirname [info script]] sram_clocks.tcl]
 
+# The scan_mode tree is buffered for slew with its case analysis lifted, since the
+# repairs take a constant net's slew as ideal, while sign-off holds every net to the
+# limit. One layout left a delay cell on 62 um of the tree, 17% over it. The tree is
+# then kept from later repairs, which would see it as ideal again.
 estimate_parasitics -placement
-if {[info exists ::env(TOOL_POST_CTS_TCL)]} {
-  source $::env(TOOL_POST_CTS_TCL)
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports scan_mode]
+source [file join [file dirname [info script]] case_tree.tcl]
+foreach net [case_tree_nets scan_mode] {
+  set_dont_touch [get_nets $net]
 }
+
 repair_timing_helper
 detailed_placement

@@ -22,7 +22,7 @@ TOP_FLOW_MAKE = MAKEFLAGS= make -f $(FLOW_HOME)/Makefile \
   TOP_TILE_LEF=$(abspath $(TOP_TILE_LEF)) TOP_TILE_LIB=$(abspath $(TOP_TILE_LIB)) \
   TOP_TILE_FAST_LIB=$(abspath $(TOP_TILE_FAST_LIB)) TOP_TILE_GDS=$(abspath $(TOP_TILE_GDS)) $(FLOW_TOOLS) \
   DONT_USE_CELLS='$(TOP_DONT_USE)' TOOL_LAYOUT_TCL=$(abspath tools/layout.tcl) \
-  TOOL_POST_ROUTE_TCL=$(abspath tools/post_route.tcl) TOOL_POST_CTS_TCL=$(abspath tools/post_cts.tcl) \
+  TOOL_POST_ROUTE_TCL=$(abspath tools/post_route.tcl) \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 # synthesis, with the tiles as black boxes
@@ -76,7 +76,7 @@ $(TOP)/place.done: $(TOP)/place.hash
 cts-top: $(TOP)/cts.done
 
 $(TOP)/cts.hash: FORCE | $(TOP)/place.done
-	$(call hash,$(TOP)/place.done $(addprefix $(TOP_FLOW)/,config.mk post_cts.tcl scan_reorder.tcl sram_clocks.tcl) tools/post_cts.tcl,$(FLOW_TOOLS) $(TOP_DONT_USE))
+	$(call hash,$(TOP)/place.done $(addprefix $(TOP_FLOW)/,config.mk post_cts.tcl scan_reorder.tcl sram_clocks.tcl case_tree.tcl),$(FLOW_TOOLS) $(TOP_DONT_USE))
 
 $(TOP)/cts.done: $(TOP)/cts.hash
 	rm -f $(TOP_RESULTS)/4_* $(TOP)/cts.def
