@@ -113,6 +113,19 @@ slices-top:
 early-top: $(TOP)/place.done
 	signoff run signoff/vred.toml --early $(TOP)/place.def
 
+# hold buffers of the routed top, grouped by the paths they pad, at one corner
+HOLD_CORNER ?= fast
+HOLD_CORNER_LIBS = $(if $(filter slow,$(HOLD_CORNER)),$(SLOW_LIBS),$(FAST_LIBS)) \
+  $(abspath $(TILE)/views/vred_tile_$(HOLD_CORNER).lib) $(ASAP7_LIB)/fakeregfile_128x64.lib
+
+.PHONY: hold-groups-top
+hold-groups-top:
+	mkdir -p $(TOP)/hold
+	$(call layout_script,flow/top/hold_groups.tcl,$(TOP)/hold/$(HOLD_CORNER).log,HOLD_LIBS='$(HOLD_CORNER_LIBS)' \
+	  HOLD_DB=$(TOP_RESULTS)/6_final.odb HOLD_SPEF=$(TOP_RESULTS)/6_final.spef HOLD_SDC=$(TOP_SDC) \
+	  HOLD_OUT=$(abspath $(TOP))/hold/$(HOLD_CORNER).tsv)
+	python3 flow/top/hold_groups.py $(TOP)/hold/$(HOLD_CORNER).tsv
+
 .PHONY: clean-top
 clean-top:
 	rm -rf $(TOP)
