@@ -47,14 +47,14 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=special",
+      "+test=special,near_lanes",
       "+test=workload",
       "+test=tree_long,tree_over,tree_deep",
       "+test=tree_short,tree_store",
       "+test=lone",
       "+test=backpressure,done_drain",
       "+test=seed",
-      "+test=reset_core,reset_edge",
+      "+test=reset_core,reset_edge,reset_glimpse",
       "+test=reset_apb",
       "+test=apb,scan_run",
       "+test=park_seed,starve",

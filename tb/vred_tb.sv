@@ -2572,6 +2572,115 @@ module vred_tb;
     wait_all(5000);
   endtask
 
+  // one-beat ordered records built in the bench, after those of the case files
+  task automatic add_lane_record(input logic [63:0] seed, input int lane, input logic [63:0] element,
+                                 input logic [63:0] sum);
+    int pos;
+    pos = load_top;
+    if (rec_count >= RECORDS || pos + 20 > WORDS) begin
+      fail("bench-built records exceed the bench's tables");
+      return;
+    end
+    words[pos] = 64'd1;
+    words[pos + 1] = seed;
+    words[pos + 2] = sum;
+    words[pos + 3] = 64'(16'h1 << lane);
+    for (int i = 0; i < 16; i++) begin
+      words[pos + 4 + i] = i == lane ? element : 64'd0;
+    end
+    rec_base[rec_count] = pos;
+    rec_beats[rec_count] = 1;
+    rec_tree[rec_count] = 0;
+    rec_repeat[rec_count] = 0;
+    rec_flags[rec_count] = 5'b0;
+    rec_count++;
+    load_top = pos + 20;
+  endtask
+
+  // near-path subtractions in every adder of the ring, with the leading one of the difference at each
+  // bit and the operands one apart in exponent or not
+  task automatic run_near_lanes();
+    int first;
+    int j;
+    logic [63:0] difference;
+
+    settle();
+    wait_all(5000);
+    first = rec_count;
+    for (int lane = 0; lane < 16; lane++) begin
+      for (int b = 0; b < 52; b++) begin
+        difference = {1'b0, 11'(1023 + b - 52), 52'd0};
+        add_lane_record({12'h3ff, 52'(1) << b}, lane, 64'hbff0_0000_0000_0000, difference);
+        add_lane_record(64'h4000_0000_0000_0000, lane, {12'hbff, 52'((53'(1) << 52) - (53'(1) << b))}, difference);
+      end
+    end
+    busy_target = 48;
+    for (int r = first; r < rec_count; r++) begin
+      j = plan_record(r);
+      commit_job(j);
+    end
+    wait_all(20000);
+    busy_target = 1;
+  endtask
+
+  // core-register reads set up inside a core reset of 4 to 8 cycles. The APB side sees every such
+  // reset, so each read must end with pslverr, even when the core is back before it answers.
+  int glimpse_holds [3] = '{4, 6, 8};
+
+  task automatic run_reset_glimpse();
+    logic [31:0] data;
+    logic slverr;
+    bit abandoned;
+    realtime fall_time;
+    realtime rise_time;
+    realtime setup_time;
+    int glimpses;
+
+    settle();
+    wait_all(5000);
+    glimpses = 0;
+    foreach (glimpse_holds[h]) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        for (int lead = 0; lead <= glimpse_holds[h] + 4; lead++) begin
+          @(posedge pclk);
+          repeat (phase) @(posedge clk_core);
+          fork
+            begin
+              core_reset_assert();
+              fall_time = $realtime;
+              repeat (glimpse_holds[h]) @(posedge clk_core);
+              core_reset_release();
+              rise_time = $realtime;
+            end
+            begin
+              wait (rst_core_n === 1'b0);
+              repeat (lead) @(posedge clk_core);
+              fork
+                apb_access(0, ADDR_RESULTS, '0, data, slverr, abandoned);
+                begin
+                  @(posedge apb_psel);
+                  setup_time = $realtime;
+                end
+              join
+            end
+          join
+          if (setup_time >= fall_time && setup_time <= rise_time) begin
+            glimpses++;
+            if (abandoned || slverr !== 1'b1 || data !== 32'h0) begin
+              fail($sformatf("reset_glimpse: read %0.2f ns into a core reset of %0d cycles gave %h pslverr %b",
+                             setup_time - fall_time, glimpse_holds[h], data, slverr));
+            end
+          end
+          expect_ready(1, CONFIG_BOUND_NS, "reset_glimpse, after the core reset");
+        end
+      end
+    end
+    $display("reset_glimpse: %0d reads set up inside a core reset", glimpses);
+    if (glimpses == 0) begin
+      fail("reset_glimpse: no read was set up inside a core reset");
+    end
+  endtask
+
   function automatic void split_tests(input string list, output string names[$]);
     int start = 0;
     names.delete();
@@ -2639,6 +2748,8 @@ module vred_tb;
         "tree_deep":    run_tree_deep();
         "done_drain":   run_done_drain();
         "scan_run":     run_scan();
+        "near_lanes":   run_near_lanes();
+        "reset_glimpse": run_reset_glimpse();
         default:        fail($sformatf("unknown test %s", parts[i]));
       endcase
       if (i < parts.size() - 1) begin
