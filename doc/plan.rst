@@ -683,8 +683,9 @@ tag, and checks the port rules with protocol monitors. A run is chosen with ``+t
 the monitors off for the misuse run, ``+cases=DIR`` names the vector folder and ``+seed=N`` the random seed.
 A run may chain several of the tests below, named with commas between them (``+test=tree_long,tree_over``), one
 after the other in one simulation. The sign-off takes twelve runs at most, so the project's list chains
-``tree_long`` with ``tree_over`` and ``tree_deep``, ``tree_short`` with ``tree_store``, ``backpressure`` with
-``done_drain``, ``reset_core`` with ``reset_edge``, ``apb`` with ``scan_run`` and ``park_seed`` with ``starve``.
+``special`` with ``near_lanes``, ``tree_long`` with ``tree_over`` and ``tree_deep``, ``tree_short`` with
+``tree_store``, ``backpressure`` with ``done_drain``, ``reset_core`` with ``reset_edge`` and ``reset_glimpse``,
+``apb`` with ``scan_run`` and ``park_seed`` with ``starve``.
 ``park_seed`` must come first: after ``starve`` it no longer fills the park write port (0.487 parks per cycle)
 and fails its own check on that.
 
@@ -768,6 +769,18 @@ and fails its own check on that.
      - With ``res_ready`` low, nine ordered reductions on odd tags fill the result FIFO, and a reduction on tag
        122 is then parked as done, alone in the even half of the drain list. It must be drained once
        ``res_ready`` rises.
+   * - ``near_lanes``
+     - 1,664 one-beat ordered reductions, each with a single unmasked lane. The lane subtracts 1.0 from the seed
+       1 + 2^(b-52), or 2 - 2^(b-52) from the seed 2.0, for every bit b from 0 to 51 and every lane, so that each
+       of the sixteen adders of the ring forms a near-path difference with its leading one at every bit, with
+       exponents equal and one apart. The result is 2^(b-52), exact.
+   * - ``reset_glimpse``
+     - Reads of RESULTS started before, inside and after core resets of 4, 6 and 8 clk_core cycles, at four
+       phases of the reset against pclk. A read whose setup phase starts between the fall and the rise of
+       ``rst_core_n`` must end with ``apb_pslverr`` and read data 0, even when the core has left reset before
+       it answers, because the APB side sees every core reset of 4 cycles or more (section Core reset alone).
+       This is stricter than the interface specification, which lets a read near either edge of the reset
+       return data.
    * - ``scan_run``
      - Capture mode (``scan_mode`` at 1, ``scan_en`` at 0) after the normal start-up, with register accesses,
        ``ENABLE`` off and on, traffic and the counters, then both resets pulsed in capture mode and traffic
