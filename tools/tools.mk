@@ -45,7 +45,8 @@ $(PNR_EXE) -exit flow/tile/views.tcl > $(5).log 2>&1
 endef
 
 # equivalence: $(call equivalence,folder,top,rtl,netlist,removed ports,constants,synthesis stages,job keys)
-# The job keys are a file of further 'key: value' lines, for example a reset and its length.
+# The job keys are a file of further 'key: value' lines, for example a reset and its length, and
+# they replace the recipe's lines of the same keys.
 # The checker refuses inputs in its working folder and paths through links. Where the
 # reference holds an x (a read past the end of an array that is no power of two), any
 # value of the netlist may stand for it.
@@ -73,7 +74,8 @@ cd $$(realpath $(1)) && printf '%s\n' \
   "budget_wall_s: 600" \
   "threads: $(THREADS)" \
   "report_json: report.json" > job.yaml && \
-  $(if $(8),cat $(abspath $(8)) >> job.yaml &&) \
+  $(if $(8),sed 's/:.*//' $(abspath $(8)) | while read -r key; do sed -i "/^$$key:/d" job.yaml; done && \
+    cat $(abspath $(8)) >> job.yaml &&) \
   $(EQCHECK_EXE) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
 endef
 TOOL_EXES := $(SYNTH_EXE) $(PNR_EXE) $(EQCHECK_EXE)
