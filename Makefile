@@ -201,6 +201,9 @@ clean-tile:
 # the project's own checks: flat timing, scan shift, four-state reset and the targets
 -include checks/checks.mk
 
+# equivalence proofs of mutants that no test can catch
+-include tests/mutants/proofs.mk
+
 # every level from its sources to GDS, then the whole sign-off of each and the own checks,
 # which all run even when an earlier one fails
 SIGNOFF_JOBS ?= 4
