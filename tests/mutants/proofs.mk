@@ -8,7 +8,7 @@ MUTANTS := build/mutants
 # defined_ proof takes the tile's patch with the ring data compared only while ring_out_valid is high
 proof_patch = $(patsubst defined_%,tile_%,$(1))
 proof_top = $(if $(filter tile_%,$(1)),vred_tile,$(if $(filter defined_%,$(1)),vred_tile_defined,vred_sched_tree))
-proof_keys = $(if $(wildcard tests/mutants/$(1).yaml),tests/mutants/$(1).yaml,tests/mutants/reset.yaml)
+proof_keys = tools/$(if $(filter top_%,$(1)),mutant_reset_tree.yaml,mutant_reset.yaml)
 proof_rtl = $(if $(filter tile_%,$(1)),$(TILE_RTL),$(if $(filter defined_%,$(1)),$(TILE_RTL) tests/mutants/tile_defined.sv,rtl/vred_sched_tree.sv rtl/vred_clock_gate.sv))
 
 .PHONY: mutant-proofs
