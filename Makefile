@@ -231,6 +231,9 @@ include flow/views.mk
 # the project's own checks: flat timing, scan shift, four-state reset and the targets
 -include checks/checks.mk
 
+# equivalence proofs of mutants that no test can catch
+-include tests/mutants/proofs.mk
+
 # every level from its sources to GDS with its views and pictures, then the whole
 # sign-off of the tile, and the top's beside the own checks; every step runs even when
 # an earlier one fails. SIGNOFF_FLAGS=--release applies the release bars as well.
