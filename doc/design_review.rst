@@ -172,15 +172,18 @@ a directed test on the design as it stood before any change.
      - high
      - While more seeds wait than empty slots are on their way to the head, a free slot is left empty, which
        frees the port one lap later. The plan states the bound on ``seed_ready``.
-     - ``test=park_seed`` (failed before: ``seed_ready`` low for 581 cycles)
+     - ``test=park_seed`` (failed before: ``seed_ready`` low for 581 cycles), ``test=seed_claim``, and a
+       monitor in every run that fails when ``seed_ready`` stays low past the plan's 151 cycles with a seed
+       offered (longest wait seen: 79 cycles)
    * - R20
      - The top's own logic was planned at 27,000 to 32,000 cells against a limit of 28,000, and the storage that
        the plan describes already needs about 4,000 flops. The synthesized top has 88,000 cells.
      - high
-     - Open. Moving the feeders' mask bits into the tile removes about 2,000 flops and their read multiplexers,
-       which leaves the top near 83,000 cells and changes the hardened tile's ports. The scheduler's tree engine
-       is the cause.
-     - ``signoff`` size check (pending)
+     - The planned sizes were corrected to the first synthesis at RTL freeze (tile about 10,200 cells, top
+       about 89,500 of its own), with ceilings of twice those (20,400 and 179,000). The design was not changed
+       for it. Moving the feeders' mask bits into the tile was considered and not taken: it would leave the top
+       near 83,000 cells and change the hardened tile's ports.
+     - ``signoff`` size check (passes: 10,177 and 89,055 cells, buffers and ties aside)
 
 A case of a tree reduction of 4,097 beats, whose last beat with ``op_last`` is dropped, was found not to hold: the
 intake closes the reduction at its 4,096th beat, so a later tree reduction on another tag starts and returns
