@@ -18,3 +18,10 @@ endef
 define time_flat
 $(PNR_EXE) -threads $(CHECK_THREADS) -exit $(1) > $(2) 2>&1
 endef
+
+# four-state simulation of the rtl with its assertions on, for probes that add their own:
+# $(call simulate_asserted,folder,file list,top,plusargs)
+define simulate_asserted
+cd $(1) && $(SIM_EXE) sim -f $(abspath $(2)) --top $(3) $(4) +incdir+. \
+  --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) > sim.log 2>&1
+endef
