@@ -235,9 +235,10 @@ needs every beat sum of a tree to arrive before its last beat is linked. Mutant 
 
 A probe (``tests/mutants/probe.patch``) adds assertions for the cases that 11, 92, 17 and 108 need to a copy of the
 RTL: no skid buffer holds more than one entry, no level-1 entry is marked to move, and no store entry of the
-inserting tree sits one level bit below the level that the insert looks for. All twelve runs of the bench pass
-with it in the simulator with assertions on, and each assertion fired in a copy whose bound was made wrong (skid
-count below 1, the level-11 move flag, any partner match). This is evidence, not proof.
+inserting tree sits one level bit below the level that the insert looks for. ``make mutant-probe`` runs all
+twelve runs of the bench on that copy in the simulator with assertions on, and all pass (31 s). Each assertion
+fired in a copy whose bound was made wrong (skid count below 1, the level-11 move flag, any partner match), and
+``make mutant-probe PROBE_PATCH=...`` with that copy fails every run. This is evidence, not proof.
 
 Outcome of every survivor
 ~~~~~~~~~~~~~~~~~~~~~~~~~

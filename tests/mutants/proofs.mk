@@ -39,3 +39,25 @@ $(MUTANTS)/%/synth/synth.v: $(MUTANTS)/%/rtl.done
 $(MUTANTS)/%/proof.pass: $(MUTANTS)/%/synth/synth.v
 	$(call equivalence,$(MUTANTS)/$*/equivalence,$(call proof_top,$*),$(call proof_rtl,$*),$<,,scan_en: 0,$(MUTANTS)/$*/synth/stages,$(call proof_keys,$*))
 	touch $@
+
+# every run of the bench on a copy of the rtl with the probe's assertions
+PROBE := build/mutant_probe
+PROBE_PATCH ?= tests/mutants/probe.patch
+PROBE_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: mutant-probe
+mutant-probe:
+	rm -rf $(PROBE) && mkdir -p $(PROBE)
+	cp -r rtl $(PROBE)/rtl
+	patch -s -d $(PROBE) -p1 < $(PROBE_PATCH)
+	(realpath $(PROBE_CELLS); python3 -c "import json; d = json.load(open('design.json')); \
+	  print('\n'.join(d['files'] + d['bench']['files']))" | sed 's|^rtl/|$(PROBE)/rtl/|' | xargs realpath) > $(PROBE)/files.f
+	python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > $(PROBE)/runs.txt
+	@status=0; run=0; \
+	while read -r plusargs; do \
+	  run=$$((run + 1)); mkdir -p $(PROBE)/run$$run; \
+	  ($(call simulate_asserted,$(PROBE)/run$$run,$(PROBE)/files.f,vred_tb,$$plusargs +cases=$(abspath tests/cases) +period_ns=1.25)); \
+	  if [ $$? -eq 0 ] && tail -n 5 $(PROBE)/run$$run/sim.log | grep -q "^BENCH PASS"; then echo "PASS $$plusargs"; \
+	  else echo "FAIL $$plusargs: $$(grep -m 1 'probe:\|ERROR' $(PROBE)/run$$run/sim.log)"; status=1; fi; \
+	done < $(PROBE)/runs.txt; \
+	exit $$status
