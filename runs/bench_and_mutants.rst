@@ -220,18 +220,21 @@ undefined.
      - top 100
 
 The findings come from the checker's difference traces, read at their last frame, and its verdict lines are kept
-in tools/. The target ran for 31 minutes and ends with exit 1, since it lists every proof that does not pass. An undecided
-proof is no proof, so none of these closes a survivor. The first four show that each mutant does
-change a port of the tile. For 22, 93 and 109 the change found is ring data in a cycle where the interface leaves
-it undefined, and the restricted proofs found no change under a high valid bit within their budget. The next tile
-takes its hop data into its adders and delay line only under the slot's valid bit, and the scheduler does the
-same with the head of the ring, so such data cannot reach a port of the top. For 11 and 92 the change needs two or more entries in the
-skid buffer, and the feeders push each entry one cycle ahead of its slot, so the top never holds more than one.
-Mutants 17 and 108 of the top need a state of the leftover store and the level buffers that tree scheduling never
-makes. Store entry 22 would have to hold a non-first leftover of a tree below the level that the tree's
-accumulator takes next, which it has already taken, and a level-1 entry would have to be marked to move, which
-needs every beat sum of a tree to arrive before its last beat is linked. Mutant 100 writes ``order_tag`` of place
-41 during the core reset, and the valid bit of that place is 0 until a new tree writes the tag again.
+in tools/. The target ran for 31 minutes and ends with exit 1, since it lists every proof that does not pass. An
+undecided proof is no proof, so none of these closes a survivor.
+
+The first four show that each mutant does change a port of the tile. For 22, 93 and 109 the change found is ring
+data in a cycle where the interface leaves it undefined, and the restricted proofs found no change under a high
+valid bit within their budget. The next tile takes its hop data into its adders and delay line only under the
+slot's valid bit, and the scheduler does the same with the head of the ring, so such data should never reach a
+port of the top. For 11 and 92 the change needs two or more entries in a skid buffer, and the feeders time each
+push to its slot, so that no skid buffer holds more than one entry in any run of the bench (probe below). Mutants
+17 and 108 of the top need a state of the leftover store and the level buffers that tree scheduling never makes.
+Store entry 22 would have to hold a non-first leftover of a tree below the level that the tree's accumulator takes
+next, which it has already taken, and a level-1 entry would have to be marked to move, which needs every beat sum
+of a tree to arrive before its last beat is linked. Mutant 100 writes ``order_tag`` of place 41 during the core
+reset, and that place stays invalid until a tag is written into it again. All of this is reasoning, and these
+eight stay open.
 
 A probe (``tests/mutants/probe.patch``) adds assertions for the cases that 11, 92, 17 and 108 need to a copy of the
 RTL: no skid buffer holds more than one entry, no level-1 entry is marked to move, and no store entry of the
