@@ -262,3 +262,63 @@ first_synthesis.
      - 0 (145 of 722 windows, 145 more with --seed 2)
      - 89,055 cells of its own, 370.22 x 187.38 um
      - top_signoff
+   * - top hold A: chains in tree order (from da60af8)
+     - top
+     - GDS
+     - +44.3 ps (flow)
+     - 0
+     - not read
+     - not read
+     - 0 (router)
+     - 6,242 hold buffers
+     - top_hold
+   * - top hold B: A with a 3 ps hold margin
+     - top
+     - GDS, --only slack,electrical
+     - +119.2 ps
+     - 0
+     - +7.2 ps
+     - 2,102
+     - 0 (router); 2 pins over the slew limit
+     - 5,080 hold buffers, 50,777 um2
+     - top_hold
+   * - top hold C: B with input registers clocked early (dropped)
+     - top
+     - GDS
+     - +122.0 ps (flow)
+     - 0
+     - +6.5 ps (flow)
+     - 2,513
+     - 0 (router)
+     - 5,234 hold buffers, 50,847 um2
+     - top_hold
+   * - top hold D: B with SRAM write clocks early
+     - top
+     - GDS, --only slack,electrical
+     - +65.3 ps
+     - 0
+     - +4.6 ps
+     - not read
+     - 0 (router); 2 pins over the slew limit
+     - 5,580 hold buffers
+     - top_hold
+   * - top hold E2: D with hold repaired after global routing only (dropped)
+     - top
+     - GDS
+     - +104.0 ps (flow)
+     - 0
+     - -2.0 ps (flow)
+     - 2,467
+     - 0 (router)
+     - 5,718 hold buffers, 50,854 um2
+     - top_hold
+   * - top hold F: D with the scan_mode tree buffered and kept (f1c9e7d)
+     - top
+     - GDS, --only slack,electrical
+     - +99.5 ps
+     - 0
+     - +7.5 ps
+     - 2,105
+     - 0 (router)
+     - 5,021 hold buffers, 50,819 um2
+     - top_hold
