@@ -236,7 +236,8 @@ include flow/views.mk
 
 # every level from its sources to GDS with its views and pictures, then the whole
 # sign-off of the tile, and the top's beside the own checks; every step runs even when
-# an earlier one fails. SIGNOFF_FLAGS=--release applies the release bars as well.
+# an earlier one fails. A release run, SIGNOFF_FLAGS=--release, compares its figures with
+# the record that a run with the default --record has written and that is committed.
 SIGNOFF_JOBS ?= 11
 SIGNOFF_FLAGS ?= --record
 
