@@ -322,3 +322,13 @@ first_synthesis.
      - 0 (router)
      - 5,021 hold buffers, 50,819 um2
      - top_hold
+   * - top hold G: F with a buffer for each SRAM write clock (dropped)
+     - top
+     - GDS
+     - +52.2 ps (flow)
+     - 0
+     - +6.3 ps (flow)
+     - not read
+     - 0 (router)
+     - 5,875 hold buffers
+     - top_hold

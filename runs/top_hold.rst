@@ -143,6 +143,11 @@ Changes and runs
      - 2,959
      - 2,040
      - 5,021; setup +99.5 ps, hold +7.5 ps, slew and capacitance clean
+   * - G
+     - F with a buffer of its own for each SRAM write clock, fed two levels up
+     - 3,118
+     - 2,757
+     - 5,875; SRAM inputs 720, input ports 2,794; dropped
 
 After the reorder, 26,061 of the 28,370 hops share a leaf (chain 34 from 805 to 3,530 of 4,053) and hold at the
 shift hops needs 35 buffers instead of 4,729. The scan chains keep their members, their ports and the rule that no
@@ -160,6 +165,13 @@ delay cell. The post-tree hook now lifts the case analysis, repairs slew with 10
 the tree's nets from later repairs.
 
 Run E2 left hold to the repair after global routing alone. It padded more, so both repairs stay.
+
+In run F two SRAM write clocks of 25 fF each hang directly on one trunk net (``clknet_9_13__f_clk_core``, a
+BUFx6f), whose slew rose to 143 ps at the slow corner and whose branch arrives about 40 ps later than before. The
+latest port register, ``u_seed.s1_data[62]``, sits under it. Run G gave each write clock a BUFx12f of its own on that
+net instead. Its SRAM group fell as expected, but the repair padded 5,875 ends in all, against 5,021 in run F, since
+the count moves by several hundred from one run to the next with any change to the tree. Run F's layout is kept;
+sign-off's clock check on it is in top_signoff (clean rebuild).
 
 Result
 ------
