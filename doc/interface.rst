@@ -704,17 +704,17 @@ early and late, at 20 ps of clock slew and 5 fF of load. The arcs below are the 
      - typ
      - fast
    * - ``res_valid`` (top)
-     - 662.7 ps
-     - 486.2 ps
-     - 385.1 ps
+     - 665.9 ps
+     - 488.8 ps
+     - 387.2 ps
    * - ``op_ready`` (top)
-     - 748.8 ps
-     - 535.9 ps
-     - 414.3 ps
+     - 741.7 ps
+     - 530.9 ps
+     - 410.6 ps
    * - ``ld_out_valid`` (top)
-     - 795.9 ps
-     - 582.3 ps
-     - 459.3 ps
+     - 753.4 ps
+     - 553.9 ps
+     - 438.6 ps
    * - ``ring_out_valid`` (tile)
      - 346.3 ps
      - 237.5 ps
