@@ -196,7 +196,7 @@ CI_LAYOUT_THREADS ?= 6
 
 .PHONY: ci ci-tile ci-top ci-layout
 ci: check-tools
-	$(MAKE) -j 3 -O target ci-tile ci-top ci-layout
+	$(MAKE) -j 3 --output-sync=target ci-tile ci-top ci-layout
 	$(MAKE) checks-selftest
 
 ci-tile:
