@@ -349,8 +349,9 @@ latch. The library's scan flop has only an inverting output, so a chain of odd l
 
 The 40 chains hold 53,415 flops, every scan flop of the routed netlist. A four-state simulation of the routed
 netlists shifted a pattern through every chain and returned it after exactly the chain's length (own_checks,
-da60af8). The chains are stitched by location in the layout, and their order is traced from the netlist
-(``vred.v`` and ``vred_tile.v``). The RTL ties ``scan_out`` to 0. The project has no run of test pattern
+da60af8). The top's chains are stitched by location after global placement and walked again in the clock tree's
+leaf order once the tree is built, so that most shift hops launch and capture from one leaf buffer. Their order
+is therefore traced from the routed netlist (``vred.v`` and ``vred_tile.v``), not from the RTL. The RTL ties ``scan_out`` to 0. The project has no run of test pattern
 generation on record, so no fault coverage is known.
 
 Power
