@@ -38,7 +38,7 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
 cd "$root"
 "$build/obj/bench" +test=workload +period_ns=1.25 > "$build/workload.log" 2>&1 || true
 grep "FIGURE\|ERROR\|Error\|error" "$build/workload.log" | head -20
-if [ "$(grep -v '^- ' "$build/workload.log" | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error\|Assertion failed" "$build/workload.log"; then
+if [ "$(grep -v '^- \|^seed port: ' "$build/workload.log" | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error\|Assertion failed" "$build/workload.log"; then
   echo "PASS: ordered workload with SKID_DEPTH = $depth"
 else
   tail -5 "$build/workload.log"
