@@ -4,19 +4,19 @@ vred,bench_lone_cycles_per_beat,72
 vred,bench_lone_latency_excess_cycles,7
 vred,bench_ordered_beats_per_cycle,1
 vred,bench_tree_beats_per_cycle,0.5
-vred,cell_area_um2,18661.8
+vred,cell_area_um2,18327.1
 vred,core_area_um2,66982.4
 vred,die_area_um2,69372.6
 vred,excepted_endpoints,6710
 vred,exceptions,22
-vred,hold_slack_ns,0.008041
+vred,hold_slack_ns,0.007507
 vred,max_delays_ns,16.25
 vred,period_ns,1.25
-vred,power_mw,228.159
-vred,setup_slack_ns,0.122514
+vred,power_mw,228.188
+vred,setup_slack_ns,0.099482
 vred,synth_cells,89517
 vred,timed_endpoints,121329
-vred,wire_length_um,1.27539e+06
+vred,wire_length_um,1.35985e+06
 vred_tile,bench_cycles,6611
 vred_tile,bench_lone_cycles_per_beat,72
 vred_tile,bench_lone_latency_excess_cycles,7

@@ -39,6 +39,12 @@ miss of the run before called for.
      - Whole run, 76 minutes at 12 jobs. Every check passed but size (pending) and levels: the tile's
        whole run predated the RTL change, and its rerun (tile_signoff) then let ``--only levels`` pass.
        Setup +122.5 ps (SS), hold +8.0 ps (FF), VDD 1.60%, VSS 1.48%, rtl 7 of 7, mutants 28 of 30 and 17 of 20.
+   * - F (clean rebuild)
+     - chains in the tree's leaf order, hold margin 3 ps, SRAM write clocks two levels up, scan_mode tree buffered
+       and kept (top_hold); re-planned size limits
+     - 3ffc79a
+     - Whole run from a clean checkout, 87 minutes at 11 jobs beside the own checks. SIGNOFF PASS, 29 checks.
+       Setup +99.5 ps (SS), hold +7.5 ps (FF), port skew 54.4 ps of 62.5, VDD 1.60%, VSS 1.48%.
 
 IR drop
 -------
@@ -256,3 +262,81 @@ Run E, as printed (times and notes left out)::
 After the tile's fourth whole run (tile_signoff), ``--only levels`` on the top passed::
 
     PASS  levels       1 of 1 items passed, 14 s
+
+Clean rebuild
+-------------
+
+``make signoff`` ran on a clean checkout of 3ffc79a with build/ linked to an empty folder. It synthesized and laid
+out both levels, wrote their views and pictures (7 minutes in all), ran the tile's whole sign-off (SIGNOFF PASS,
+tile_signoff) and then the top's beside the own checks (own_checks). A first start of the make with
+``--record --release`` stopped at the sign-off step, since a release run compares with a record written before
+it; the make was started again with ``--record``, and found every stage of the layout up to date. The top's routed
+netlist is identical to that of run F of the hold work (top_hold), which the make's stages therefore reproduce.
+
+::
+
+    PASS  electrical   13 of 13 items passed, 449 s
+    PASS  slack        36 of 36 items passed, 458 s
+    PASS  lvs          7 of 7 items passed, 603 s
+    PASS  rtl          7 of 7 items passed, 1031 s
+    PASS  gatesim      24 of 24 items passed, 1157 s
+    PASS  power        4 of 4 items passed, 1344 s
+    PASS  ir           2 of 2 items passed, 1530 s
+    PASS  drc          3 of 3 items passed, 1935 s
+    PASS  mutants      2 of 2 items passed, 2042 s
+    pass port_skew/func/SS/clk_core 0.054441 ns (at most 0.0625), u_seed.s1_data[62]$_DFF_P_/CLK at 0.5304, mean 0.476
+    pass ir drop/VDD 1.6026 % (at most 2), 11.2 mV at u_lane_ram9.u_macro (353.074, 93.936)
+    pass goals die_area_um2 69373 (at most 69373)
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS vred: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run E (da60af8)
+     - Clean rebuild (3ffc79a)
+   * - Setup slack, SS
+     - +122.5 ps
+     - +99.5 ps
+   * - Hold slack, FF
+     - +8.0 ps
+     - +7.5 ps
+   * - Port skew at SS (farthest port register from the mean)
+     - 18.7 ps
+     - 54.4 ps (``u_seed.s1_data[62]``)
+   * - Clock latency, skew, clock pin slew (TT)
+     - 467 ps, 34.5 ps, 35.7 ps
+     - 476 ps, 88.4 ps, 34.6 ps
+   * - Top's placed cells, cell area
+     - 113,930, 18,661.8 um2
+     - 108,673, 18,327.1 um2
+   * - Hold buffers
+     - 10,087
+     - 5,021
+   * - Wire length
+     - 1,275,390 um
+     - 1,359,850 um
+   * - Power at TT on ``workload``
+     - 228.2 mW
+     - 228.2 mW (top's own cells 39.6 mW)
+   * - IR drop, VDD and VSS
+     - 1.60%, 1.48%
+     - 1.60%, 1.48%
+   * - Coverage, lines and branches
+     - 99.4%, 99.7%
+     - 99.4%, 99.7%
+   * - Mutants, all and control
+     - 28 of 30, 17 of 20
+     - 29 of 30, 17 of 20
+   * - DRC markers outside the stock rules
+     - 0 on 145 of 722 windows
+     - 0 on 145 of 722 windows
+
+The port skew and the clock skew grew with the SRAM write clocks, two of which hang on one trunk net
+(``clknet_9_13__f_clk_core``) and slow its branch, under which ``u_seed.s1_data[62]`` lies (top_hold, run G). The
+margin to the port skew bound is 8 ps at SS. Wire length grew by 6.6%, most of it in the shift hops that the tree
+order makes longer. Power did not move: the hold cells taken out are small, and each SRAM still counts at 8.45 mW.
+The deck ran on the 145 windows that sign-off draws; the other 577 were not checked in this run.
+
