@@ -1,6 +1,48 @@
 Own checks on the routed levels
 ===============================
 
+Clean rebuild
+-------------
+
+In the clean rebuild of 3ffc79a, ``make signoff`` ran ``make -k checks-tile checks-top checks-selftest`` (3
+threads) beside the top's whole sign-off run, on the routed tile and top that it had just built. All passed.
+
+::
+
+    all 4 chains shift
+    ok    SLVT 208 of 12269 standard cells, 1.7% by count (at most 28%), 1.7% by area
+    ok    utilization 59.7% by the synthesized cells with scan flops, 65.7% by all cells in the layout, ...
+    ok    slice registers within 1 um of their sites: 2987 of 2987 (100.0%, at least 95%), 0 missing, ...
+    checks-tile passed
+    ok    setup WNS +43.1 ps, TNS 0.0 ps, mode func, slow corner (bar +0.0 ps)
+    port registers of clk_core: 1794, insertion delay 492.4 to 565.1 ps, skew 72.6 ps, slow corner
+    ok    hold WNS +7.6 ps, TNS 0.0 ps, mode func, fast corner (bar +0.0 ps)
+    port registers of clk_core: 1794, insertion delay 307.2 to 347.2 ps, skew 40.0 ps, fast corner
+    ok    setup WNS +5420.1 ps, TNS 0.0 ps, mode shift, slow corner (bar +0.0 ps)
+    ok    hold WNS +7.6 ps, TNS 0.0 ps, mode shift, fast corner (bar +0.0 ps)
+    53415 flops on 40 chains, every scan flop of the netlist
+    all 40 chains shift
+    ok    op_ready: known on all 64 clk_core cycles after the release, 1 at the end
+    ...   (seed_ready, res_valid, ld_out_valid, apb_pready, apb_pslverr likewise, netlist and RTL)
+    ok    SLVT 2639 of 108673 standard cells, 2.4% by count (at most 28%), 2.2% by area
+    ok    utilization 54.2% by the synthesized cells with scan flops, 60.2% by all cells in the layout, of 30441 um2 free
+    ok    channels between the south row's tiles: 4.32, 4.32, 4.32 um (at most 10)
+    ok    channels between the north row's tiles: 4.32, 4.32, 4.32 um (at most 10)
+    ok    outline: core 365.90 x 183.06 um, aspect 2.00 (1.8 to 2.2), die 370.22 x 187.38 um
+    ok    slice registers within 1 um of their sites: 1605 of 1605 (100.0%, at least 95%), 0 missing, ...
+    checks-top passed
+    checks-selftest passed
+
+The 40 chains shift in the tree order that the layout gives them after the clock tree (top_hold). Flat hold is
++7.6 ps, 0.1 ps better than the top's own sign-off run, which times the tiles by their views. The top's own
+registers are clocked 488.9 to 579.1 ps into the tree at the slow corner, against 487 to 520 ps on run E's layout,
+and the spread at the port registers grew from 29.8 to 72.6 ps from first to last. The branch under the SRAM write
+clocks that hang on one trunk net is the late end (top_signoff, clean rebuild); sign-off's port skew check, which
+measures from the mean, passes with 54.4 ps of 62.5. Every self-test failed on its bad input as before.
+
+Run E's layout
+--------------
+
 ``make checks-tile checks-top`` and ``make checks-selftest`` on the routed tile of 068d19d and the routed top of
 da60af8 (run E of top_signoff), 3 threads. The checks and their bars are described in
 checks/README.rst.
