@@ -7,9 +7,10 @@ SRAMs (``fakeregfile_128x64``) in the band between the rows, and its own standar
 reset for each, one supply pair (VDD and VSS) and no analog or pad cells. Its behaviour at the ports is given in
 the interface specification.
 
-Unless a row says otherwise, the figures below come from the routed top of commit da60af8 and its whole sign-off
-run (top_signoff, run E), with the tile of 068d19d whose fourth whole run (tile_signoff) passed on da60af8. Pin
-positions were read from the routed DEF of that layout. Positions are in um from the lower left corner of the
+Unless a row says otherwise, the figures below come from the clean rebuild of commit 3ffc79a: both levels built
+from a clean checkout by ``make signoff``, each with its whole sign-off run (top_signoff and tile_signoff, section
+Clean rebuild). Pin positions were read from the routed DEF of run E (da60af8); the pins are placed by the
+floorplan script, which did not change after it. Positions are in um from the lower left corner of the
 die, and a pin's position is its centre. Figures that pass through an SRAM rest on its typical-only view and are
 estimates.
 
@@ -149,9 +150,10 @@ Clocks
      - Scan shift with ``scan_en`` and ``scan_mode`` at 1
 
 Both clocks must run while their resets are asserted. The budgets below count from the mean arrival of the clock at
-the block's registers. In run E sign-off measured a clk_core latency of 467 ps, a skew of 34.5 ps and a slew of
-35.7 ps at SS. The own checks on the same layout found the 1,794 clk_core registers at the ports clocked 490.0 to
-519.8 ps into the tree at SS and 306.2 to 339.4 ps at FF (own_checks, da60af8).
+the block's registers. In the clean rebuild sign-off measured a clk_core latency of 476 ps, a skew of 88.4 ps and a
+clock pin slew of 34.6 ps at TT. The port registers lie within 54.4 ps of the mean at SS, 35.5 ps at TT and 25.9
+ps at FF, against sign-off's bound of 62.5 ps. The own checks on the same layout found the 1,794 clk_core
+registers at the ports clocked 492.4 to 565.1 ps into the tree at SS and 307.2 to 347.2 ps at FF (own_checks).
 
 Port timing
 -----------
@@ -251,9 +253,9 @@ In mode ``shift`` (constraints/vred.shift.sdc) both clocks have a period of 10 n
 4.0 ns in and out, the functional ports keep their functional budgets, and the reset ports are held to one shift
 period.
 
-In run E the top met setup with +122.5 ps at SS and hold with +8.0 ps at FF, and sign-off's port skew was 21.9 ps
-against its limit of 62.5 ps. Flat timing across the hierarchy met setup with +43.1 ps and hold with +9.2 ps in
-functional mode, and hold with +9.2 ps in shift (own_checks, da60af8).
+In the clean rebuild the top met setup with +99.5 ps at SS and hold with +7.5 ps at FF. Flat timing across the
+hierarchy met setup with +43.1 ps and hold with +7.6 ps in functional mode, and hold with +7.6 ps in shift
+(own_checks).
 
 Resets
 ------
@@ -415,9 +417,9 @@ in the sign-off configuration of the top (``[power]``).
      - 21 (7 x 3)
      - 162
 
-With these pads the drop was 1.60% (11.2 mV) on VDD and 1.48% (10.3 mV) on VSS at the top (run E), and 0.20%
-(1.41 mV) in the tile (tile_signoff). The analysis counted each tile at the 4.55 mW of its own run and each SRAM
-at 4 mW, so the top's figures are estimates. A bump map with fewer or farther feed points than these needs the
+With these pads the drop was 1.60% (11.2 mV) on VDD and 1.48% (10.3 mV) on VSS at the top, and 0.20% (1.41 mV)
+in the tile, both in the clean rebuild. The analysis counted each tile at the 4.55 mW of its own run and each SRAM
+at 8.45 mW (its Liberty power with the specification's 4 mW added), so the top's figures are estimates. A bump map with fewer or farther feed points than these needs the
 analysis repeated.
 
 SRAM power
@@ -525,21 +527,21 @@ top's views.
 Open items
 ----------
 
-These are open at both levels, with the figures of the runs named above.
+These are open at both levels, with the figures of the clean rebuild (3ffc79a). Both levels ended SIGNOFF PASS
+there, and every own check passed.
 
-- Size: the top's own logic is 89,055 cells (run E), against a planned 28,000 and a ceiling of 42,000, mostly in
-  the scheduler's tree engine. The top's sign-off configuration has since raised the ceiling to 179,000
-  (aa8e3e1), and runs/ records no sign-off run with that ceiling.
 - DRC: no marker outside the rules that stock blocks break too, on the windows that sign-off draws (all of the
-  tile, and 145 of the top's 722 windows twice with different seeds). The top's other windows were not checked.
+  tile, 145 of the top's 722 windows). The top's other windows were not checked.
 - LVS: passed as far as sign-off traces it (metal and vias to the pins of the cells and blocks). The kit has no
   device-level deck.
 - Antenna: the kit has no antenna rules, and no antenna check was run.
-- IR: within the shares, but with the SRAMs at an estimated 4 mW each and the planned pads in place of the chip's
-  bump map.
+- IR: within the shares, with each SRAM at an estimated 8.45 mW and the planned pads in place of the chip's bump
+  map.
 - Crosstalk: not analysed. The layout tool's crosstalk repair is off at the top, and sign-off times without
   coupling.
-- Mutants: five survive at the top. Each was traced to a case that the specification allows or that no legal
-  sequence reaches, by reasoning and a probe rather than a proof.
-- Setup and hold: met at both levels. Hold repair after global routing inserts about 5,300 buffers at the top
-  for endpoints within its 8 ps margin.
+- Port clock spread: 54.4 ps from the mean at SS against sign-off's bound of 62.5 ps, the smallest margin of the
+  clock checks. Two SRAM write clocks on one trunk net slow the branch of ``u_seed.s1_data[62]``.
+- Mutants: eight survive, four at each level, each traced by reasoning and a probe, not by a proof.
+- Setup and hold: met at both levels. The top keeps 5,021 hold buffers, most of them on the input ports and the
+  pass-through, whose budgets allow no minimum delay.
+- Views: the SRAM's cells are empty in the top's GDS, since the kit has no layout for them.
