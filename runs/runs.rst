@@ -332,3 +332,23 @@ first_synthesis.
      - 0 (router)
      - 5,875 hold buffers
      - top_hold
+   * - tile clean rebuild (3ffc79a)
+     - tile
+     - GDS, whole run, SIGNOFF PASS
+     - +42.4 ps
+     - 0
+     - +13.2 ps
+     - 0
+     - 0
+     - 10,177 cells, 58.32 x 58.32 um
+     - tile_signoff
+   * - top clean rebuild (3ffc79a)
+     - top
+     - GDS, whole run, SIGNOFF PASS
+     - +99.5 ps
+     - 0
+     - +7.5 ps
+     - 2,105
+     - 0 (145 of 722 windows)
+     - 89,055 cells of its own, 370.22 x 187.38 um
+     - top_signoff
