@@ -1,8 +1,8 @@
 Continuous integration
 ======================
 
-``.ci/run`` calls ``make ci`` on a clean clone with an empty home folder. Until b57ac2b its steps ran one after
-the other, and a clean clone took 29 minutes on this machine (b57ac2b and da60af8), and the landing check of
+``.ci/run`` calls ``make ci`` on a clean clone with an empty home folder. Before 11c0d81 its steps ran one after
+the other: a clean clone took 29 minutes on this machine (b57ac2b and da60af8), and the landing check of
 44c2117 took 19.4 minutes.
 
 Since 11c0d81 the steps run in three streams side by side, within the machine's 15 cores:
