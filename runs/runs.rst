@@ -200,8 +200,6 @@ where the run was routed). Overflow is the global router's total. Cells exclude 
      - 88,268 cells of its own, 370.22 x 187.38 um
      - top_signoff
 
-Testbench and mutant runs are recorded in bench_and_mutants and seed_bound, and the first synthesis counts in
-first_synthesis.
    * - tile, third whole sign-off, rebuilt on a new machine (068d19d)
      - tile
      - signed off (SIGNOFF PASS)
@@ -352,3 +350,6 @@ first_synthesis.
      - 0 (145 of 722 windows)
      - 89,055 cells of its own, 370.22 x 187.38 um
      - top_signoff
+
+Testbench and mutant runs are recorded in bench_and_mutants and seed_bound, and the first synthesis counts in
+first_synthesis.
