@@ -860,6 +860,12 @@ The design is full scan. The scan enable is also the test enable of the clock ga
 functional use. ``scan_mode`` passes the raw reset ports around the synchronizers. There are 40 chains. Chain 4k+j
 (j = 0 to 3) is chain j of tile k, chains 32 to 38 are the top's clk_core chains and chain 39 is its pclk chain.
 Chains stay within one clock domain, so no lockup latch is needed.
+The top's chains are stitched by location after global placement, in seven vertical strips of equal flop count,
+and walked again in the clock tree's leaf order once the tree is built, so that most shift hops launch and capture
+from one leaf buffer. The chains keep their members and ports, and none ends on a synchronizer's first stage.
+
+After the tree, each SRAM's write clock is taken from the net two levels above its leaf, about 20 ps ahead of the
+registers that feed it, against the SRAM's 50 ps of write hold. Writes have most of the period for setup.
 
 Floorplan
 ---------
