@@ -336,7 +336,8 @@ netlist is identical to that of run F of the hold work (top_hold), which the mak
 
 The port skew and the clock skew grew with the SRAM write clocks, two of which hang on one trunk net
 (``clknet_9_13__f_clk_core``) and slow its branch, under which ``u_seed.s1_data[62]`` lies (top_hold, run G). The
-margin to the port skew bound is 8 ps at SS. Wire length grew by 6.6%. The chains' tree order is the change that adds wire, since
-its hops cross from one leaf cluster to the next, but the growth was not split by net. Power did not move: the hold cells taken out are small, and each SRAM still counts at 8.45 mW.
-The deck ran on the 145 windows that sign-off draws; the other 577 were not checked in this run.
+margin to the port skew bound is 8 ps at SS. Wire length grew by 6.6%. The chains' tree order is the change that
+adds wire, since its hops cross from one leaf cluster to the next, but the growth was not split by net. Power did
+not move: the hold cells taken out are small, and each SRAM still counts at 8.45 mW. The deck ran on the 145 windows
+that sign-off draws; the other 577 were not checked in this run.
 
