@@ -350,6 +350,26 @@ where the run was routed). Overflow is the global router's total. Cells exclude 
      - 0 (145 of 722 windows)
      - 89,055 cells of its own, 370.22 x 187.38 um
      - top_signoff
+   * - tile release 1.0 (42c05ce, --release)
+     - tile
+     - GDS, whole run with the release bars, SIGNOFF PASS
+     - +42.4 ps
+     - 0
+     - +13.2 ps
+     - 0
+     - 0
+     - 10,177 cells, 58.32 x 58.32 um
+     - release
+   * - top release 1.0 (42c05ce, --release)
+     - top
+     - GDS, whole run with the release bars, SIGNOFF PASS
+     - +99.5 ps
+     - 0
+     - +7.5 ps
+     - 2,105
+     - 0 (145 of 722 windows, 145 more with --seed 3)
+     - 89,055 cells of its own, 370.22 x 187.38 um
+     - release
 
 Testbench and mutant runs are recorded in bench_and_mutants and seed_bound, and the first synthesis counts in
 first_synthesis.
