@@ -531,7 +531,8 @@ These are open at both levels, with the figures of the clean rebuild (3ffc79a). 
 there, and every own check passed.
 
 - DRC: no marker outside the rules that stock blocks break too, on the windows that sign-off draws (all of the
-  tile, 145 of the top's 722 windows). The top's other windows were not checked.
+  tile, 145 of the top's 722 windows, and another 145 drawn with ``--seed 3``). At least 432 of the top's windows
+  were not checked.
 - LVS: passed as far as sign-off traces it (metal and vias to the pins of the cells and blocks). The kit has no
   device-level deck.
 - Antenna: the kit has no antenna rules, and no antenna check was run.
