@@ -350,11 +350,11 @@ latch. The library's scan flop has only an inverting output, so a chain of odd l
      - no
 
 The 40 chains hold 53,415 flops, every scan flop of the routed netlist. A four-state simulation of the routed
-netlists shifted a pattern through every chain and returned it after exactly the chain's length (own_checks,
-da60af8). The top's chains are stitched by location after global placement and walked again in the clock tree's
-leaf order once the tree is built, so that most shift hops launch and capture from one leaf buffer. Their order
-is therefore traced from the routed netlist (``vred.v`` and ``vred_tile.v``), not from the RTL. The RTL ties ``scan_out`` to 0. The project has no run of test pattern
-generation on record, so no fault coverage is known.
+netlists shifted a pattern through every chain and returned it after exactly the chain's length (own_checks, clean
+rebuild). The top's chains are stitched by location after global placement and walked again in the clock tree's leaf
+order once the tree is built, so that most shift hops launch and capture from one leaf buffer. Their order is
+therefore traced from the routed netlist (``vred.v`` and ``vred_tile.v``), not from the RTL. The RTL ties
+``scan_out`` to 0. The project has no run of test pattern generation on record, so no fault coverage is known.
 
 Power
 -----
@@ -521,8 +521,8 @@ the constraints.
      -
 
 Setup is signed off at the slow corner and hold at the fast corner. The tile's abstract and its three timing
-models were written and read by the top's own flow and sign-off runs. No run on record has written or read the
-top's views.
+models were written and read by the top's own flow and sign-off runs. The clean rebuild and the release run wrote the
+top's views, and their checks passed; no run on record has read them into a chip-level flow.
 
 Open items
 ----------
