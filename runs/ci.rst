@@ -34,5 +34,6 @@ monitor's closing line, which the bench prints after its verdict, for the verdic
     FAIL: ordered workload with SKID_DEPTH = 6
 
 The run now leaves that line out of its verdict check (f3b5210), and the next clean clone passed in 18.4 minutes,
-with the last timing checks of a whole sign-off run on four other cores. The top's stream is the longest: its
-mutant draw took 594 s at 5 jobs, against 141 s for the tile's at 4.
+with the last timing checks of a whole sign-off run on four other cores. On 3c1583e, with the machine otherwise idle, a clean clone passed in
+14.4 minutes. The top's stream is the longest: its mutant draw took 594 s at 5 jobs, against 141 s for the tile's
+at 4.
