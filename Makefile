@@ -228,6 +228,9 @@ clean-tile:
 # hand-off views of both levels
 include flow/views.mk
 
+# release 1.1: the functional ECO on the routed top of release 1.0
+include flow/eco.mk
+
 # the project's own checks: flat timing, scan shift, four-state reset and the targets
 -include checks/checks.mk
 

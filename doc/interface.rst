@@ -5,6 +5,15 @@ The block has three handshake ports on clk_core (operand intake, seed and result
 clk_core, an APB slave on pclk, and scan ports. Its behaviour behind the ports, the misuse list and the resets are
 described in the specification. This document gives what is seen at the ports and registers.
 
+Releases
+--------
+
+Release 1.0 and release 1.1 differ only in how ``CTRL.ENABLE`` and the core's copy of it come out of a reset, and
+in the version that ID reads. In 1.1, ``ENABLE`` resets to 0 after ``rst_apb_n``, alone or with ``rst_core_n``, and
+the core's copy follows within the CTRL bound, so the operand and seed ports accept nothing until software writes
+``ENABLE`` = 1. This lets firmware configure the core before traffic starts. Where a value below differs between the
+releases, the row gives both, marked 1.0 and 1.1; every other row applies to both.
+
 Ports
 -----
 
@@ -361,14 +370,19 @@ live on the clk_core side and are reached through a request and acknowledge hand
    * - 0x000
      - ID
      - RO
-     - 0x5652_0100
-     - Identification ("VR", version 1.0)
+     - 1.1: 0x5652_0101
+
+       1.0: 0x5652_0100
+     - Identification ("VR", then the version: 0x01 0x01 for 1.1, 0x01 0x00 for 1.0)
    * - 0x004
      - CTRL
      - RW
-     - 0x0000_0001
+     - 1.1: 0x0000_0000
+
+       1.0: 0x0000_0001
      - Bit 0 ``ENABLE``: 1 lets the operand and seed ports accept. Every write is copied to the core. Reads
-       return the APB-side value.
+       return the APB-side value. In 1.1 the reset value is also copied to the core (see the configuration
+       after each reset).
    * - 0x008
      - ERR
      - RW1C
@@ -431,6 +445,12 @@ row says otherwise. The bounds include one extra cycle at each synchronizer for 
    * - Fresh copy after a core reset
      - ``op_ready`` and ``seed_ready`` can be 1 at most 30 ns after ``rst_core_n`` rises (4 clk_core cycles
        to the core's release and 5 pclk cycles), when the copy has ``ENABLE`` set
+   * - Core's copy after an APB reset (1.1 only)
+     - The CTRL bound, counted from the edge on which the APB side leaves reset: the core holds ``ENABLE`` = 0
+       at most 13 pclk cycles (65 ns) after ``rst_apb_n`` rises (3 cycles to leave reset and 10), and
+       ``op_ready`` and ``seed_ready`` are 0 from one clk_core cycle later until ``ENABLE`` is written 1. While
+       ``rst_apb_n`` is low the core's copy keeps its value. After both resets the core's copy is 0 from the
+       core's release, since the fresh copy carries the APB side's reset value.
 
 Error codes
 -----------
@@ -535,6 +555,12 @@ the order is free, the testbench must accept either.
    * - ``ENABLE`` cleared with reductions in flight
      - ``op_ready`` and ``seed_ready`` fall. Beats and seeds already accepted are summed and their results are
        sent. A reduction whose remaining beats cannot enter stays busy.
+   * - APB reset alone with reductions in flight
+     - 1.1: as for a write of 0 to ``ENABLE``, within the bound above: ``op_ready`` and ``seed_ready`` fall,
+       and beats and seeds already accepted are summed and their results sent. The ports open again when
+       ``ENABLE`` is written 1, and the reductions go on.
+
+       1.0: the core's copy and the ports are unchanged.
    * - APB access to ID or CTRL during a core reset
      - Served normally
    * - APB access to a core register during a core reset
@@ -549,12 +575,20 @@ the order is free, the testbench must accept either.
      - An access that has not completed by the edge on which ``apb_pready`` clears is abandoned. An ERR clear
        whose request had reached the core may still take effect.
    * - APB access in the first pclk cycle after an APB reset
-     - Served, with at most 3 added wait states (see the access times)
+     - Served, with at most 3 added wait states (see the access times). In 1.1 a write of 1 to ``ENABLE``
+       there leaves the ports open from the CTRL bound after it; before that, the copy of the reset value can
+       close them for a few cycles.
    * - Beat, seed or result transferred after ``rst_core_n`` falls and before the handshake outputs clear
      - The transfer completes and its item is dropped with everything in flight. No transfer completes from the
        edge after the one on which the outputs clear.
    * - Beat or seed offered in the first cycle after a core reset
-     - Waits while ``op_ready`` or ``seed_ready`` is 0, then is accepted normally
+     - Waits while ``op_ready`` or ``seed_ready`` is 0, then is accepted normally. In 1.1, after an APB reset
+       alone or with the core reset, it waits until ``ENABLE`` is written 1 and its copy has reached the core.
+   * - Beat or seed offered in the first cycle after an APB reset alone
+     - 1.1: may be accepted until the core's copy of the reset value lands, within the bound above; then it
+       waits until ``ENABLE`` is written 1.
+
+       1.0: accepted normally, since the core's copy is unchanged.
 
 Configuration after each reset
 ------------------------------
@@ -569,13 +603,21 @@ Configuration after each reset
      - After both
    * - CTRL on the APB side
      - Unchanged
-     - 0x0000_0001
-     - 0x0000_0001
+     - 1.1: 0x0000_0000
+
+       1.0: 0x0000_0001
+     - 1.1: 0x0000_0000
+
+       1.0: 0x0000_0001
    * - Core's copy of ``ENABLE``
      - A fresh copy of the APB-side value, within the bound above. Until then ``op_ready`` and ``seed_ready``
        are 0.
-     - Unchanged. It can differ from the value that CTRL reads.
-     - 1, after the fresh copy
+     - 1.1: 0, within the CTRL bound after the APB side leaves reset, and then until ``ENABLE`` is written 1.
+
+       1.0: unchanged. It can differ from the value that CTRL reads.
+     - 1.1: 0 until ``ENABLE`` is written 1 and copied.
+
+       1.0: 1, after the fresh copy
    * - ERR, ERR_TAG
      - 0
      - Unchanged
