@@ -2,6 +2,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 include tools/views.mk
+include tools/eco.mk
 
 .PHONY: all
 all: place-tile
