@@ -204,6 +204,8 @@ ci-tile:
 	signoff run signoff/vred_tile.toml --only lock,design,bench -j $(CI_TILE_JOBS) --out build/signoff/vred_tile.bench
 	signoff run signoff/vred_tile.toml --only mutants -j $(CI_TILE_JOBS) --out build/signoff/vred_tile.mutants
 	signoff run signoff/vred_tile.toml --only coverage -j $(CI_TILE_JOBS) --out build/signoff/vred_tile.coverage
+	$(MAKE) eco-copy
+	signoff run signoff/vred_eco.toml --only lock,design,bench -j $(CI_TILE_JOBS) --out build/signoff/vred_eco.bench
 
 ci-top:
 	signoff run signoff/vred.toml --only lock,design,bench -j $(CI_TOP_JOBS) --out build/signoff/vred.bench
@@ -238,10 +240,11 @@ include flow/eco.mk
 # equivalence proofs of mutants that no test can catch
 -include tests/mutants/proofs.mk
 
-# every level from its sources to GDS with its views and pictures, then the whole
-# sign-off of the tile, and the top's beside the own checks; every step runs even when
-# an earlier one fails. A release run, SIGNOFF_FLAGS=--release, compares its figures with
-# the record that a run with the default --record has written and that is committed.
+# every level from its sources to GDS, the top of release 1.0 and the ECO of release 1.1
+# on it, with views and pictures, then the whole sign-off of the tile, and the ECO's top
+# beside the own checks on its layout; every sign-off step runs even when an earlier one
+# fails. A release run, SIGNOFF_FLAGS=--release, compares its figures with the record
+# that a run with the default --record has written and that is committed.
 SIGNOFF_JOBS ?= 11
 SIGNOFF_FLAGS ?= --record
 
@@ -249,12 +252,26 @@ SIGNOFF_FLAGS ?= --record
 signoff:
 	$(MAKE) final-tile views-tile
 	$(MAKE) final-top
-	$(MAKE) views picture-tile picture-top
+	$(MAKE) eco-final
+	$(MAKE) eco-equivalence
+	$(MAKE) views views-eco picture-tile picture-top picture-eco
 	status=0; \
 	signoff run signoff/vred_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vred_tile || status=1; \
-	{ $(MAKE) -k checks-tile checks-top checks-selftest > build/checks.log 2>&1; echo $$? > build/checks.status; } & \
-	signoff run signoff/vred.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vred || status=1; \
+	{ $(MAKE) -k checks-tile checks-eco checks-selftest > build/checks.log 2>&1; echo $$? > build/checks.status; } & \
+	signoff run signoff/vred_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vred_eco || status=1; \
 	wait; cat build/checks.log; [ "$$(cat build/checks.status)" = 0 ] || status=1; \
+	exit $$status
+
+# the top of release 1.0, signed off as it was released, with the own checks on its layout
+.PHONY: signoff-top-1.0
+signoff-top-1.0:
+	$(MAKE) final-tile views-tile
+	$(MAKE) final-top
+	$(MAKE) views picture-top
+	status=0; \
+	{ $(MAKE) -k checks-top checks-selftest > build/checks_1.0.log 2>&1; echo $$? > build/checks_1.0.status; } & \
+	signoff run signoff/vred.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vred || status=1; \
+	wait; cat build/checks_1.0.log; [ "$$(cat build/checks_1.0.status)" = 0 ] || status=1; \
 	exit $$status
 
 # the top's constraints on its synthesized netlist

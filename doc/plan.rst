@@ -536,6 +536,11 @@ write-one-to-clear of ERR whose request had already reached the core may still t
 with its copy of CTRL, since an APB-only reset sends nothing to the core, and the core registers keep counting.
 Software that wants the core to follow the reset value of CTRL must write it again.
 
+In release 1.1 ``ENABLE`` resets to 0, and the APB side pushes that value to the core once it leaves reset, as it
+would push a write. The core's copy is 0 within the CTRL bound, so ``op_ready`` and ``seed_ready`` fall and stay
+low until software writes ``ENABLE`` = 1. Reductions already accepted are summed and sent, as after a write of 0.
+While ``rst_apb_n`` is low the core keeps its old copy.
+
 The minimum length is 2 pclk cycles with pclk running. The APB side leaves reset on edge R + 3 of pclk. An access
 may start in the first pclk cycle after ``rst_apb_n`` rises. Since no port completes a transfer while the logic
 behind it is in reset, ``apb_pready`` holds such an access until the APB side has left reset.
@@ -543,7 +548,9 @@ behind it is in reset, ``apb_pready`` holds such an access until the APB side ha
 Both resets
 ~~~~~~~~~~~
 
-When both resets are asserted together, the core takes the reset value of CTRL as its copy after the release.
+When both resets are asserted together, the core takes the reset value of CTRL as its copy after the release. In
+release 1.0 that value is 1 and the ports open by themselves. In release 1.1 it is 0, and the ports stay closed
+until software writes ``ENABLE`` = 1.
 
 At power-up the flops of the crossings' synchronizers, which have no reset, hold unknown values until their
 inputs have passed through them. Both resets must then be held together for at least 4 pclk cycles (20 ns, 16
@@ -1295,3 +1302,103 @@ planned size, 20,400 cells for ``vred_tile`` and 179,000 for ``vred``, and the f
 own (die area at most 3,401.3 um2 for the tile and 69,373 um2 for the top). Sign-off's size check on the layout of
 commit da60af8 counts 10,177 cells in the tile and 89,055 in the top, buffers and ties aside, and the dies are
 3,401.2 um2 and 69,372.6 um2.
+
+Release 1.1
+-----------
+
+Release 1.1 changes how ``CTRL.ENABLE`` comes out of an APB reset, so that firmware can configure the core before
+traffic starts. ``ENABLE`` resets to 0, the APB side pushes that 0 to the core's copy once it leaves reset, and ID
+reads 0x5652_0101. The interface specification gives the behaviour of both releases. The tile does not change.
+
+The change is made as a functional ECO on the routed top of release 1.0, so that its layout is kept and only the
+cells that the change needs are touched. The 1.0 RTL, testbench and layout scripts stay as they are, and make
+still rebuilds the 1.0 database from them.
+
+RTL and testbench
+~~~~~~~~~~~~~~~~~
+
+The RTL change is a patch of ``vred_apb`` in eco/. In the APB side's reset, ``ctrl_enable`` takes 0 in place of 1
+and ``cfg_pending`` takes 1 in place of 0, so the configuration handshake starts a push of the reset value on the
+first cycle out of reset, exactly as after a write. The ID constant changes in its last bit. No register is added
+or removed, so the scan chains are unchanged. The testbench patch, also in eco/, enables the block by an APB
+write after each reset and adds the 1.1 tests. Make applies both patches to a copy under build/eco/ and
+synthesizes the copy with the project's script.
+
+Gate-level plan
+~~~~~~~~~~~~~~~
+
+``eco/plan.py`` compares the routed 1.0 netlist with the synthesized patched netlist by simulating both from the
+registers, ports and macro outputs, which keep their names in both. Uniform random patterns miss rare functions
+such as an address decode, so most of the 16,384 patterns are biased towards all zeros or all ones, for every
+input together or for each input on its own. Each register input, clock-gate enable, macro input and output port
+whose function differs is a changed sink. For each, the patched netlist's fan-in cone is copied back to the first
+nets whose function the routed netlist already has, looked up first in the old cones of the changed sinks and
+then in the cones of the other sinks of the same module. A net whose complement exists gets an inverter in place
+of a copy. The routed gates that then drive nothing are removed.
+
+On the 1.0 layout the plan finds three changed sinks among 35,039: the data inputs of ``u_apb.ctrl_enable``,
+``u_apb.cfg_pending`` and ``u_apb.read_data[0]``. It adds five gates and removes five:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Cells
+   * - Added
+     - ``OAI21x1`` and ``AND2x2`` for the two reset values, ``INVx1``, ``AO331x1`` and ``AND2x2`` for bit 0 of
+       the read data
+   * - Removed
+     - ``AO21x1``, ``OR2x2``, ``AND3x1``, ``AND4x1``, ``INVx1`` of the old cones
+   * - Nets whose pins change
+     - 14 kept, 5 new, and the 5 outputs of the removed gates (24)
+
+Layout
+~~~~~~
+
+``eco/eco.tcl`` works on a copy of the 1.0 routed database:
+
+1. The fill and decap cells are taken out, each remembered with its place, and an incremental global route is
+   opened.
+2. The plan's edits are made. Each new cell starts at the middle of the pins that it connects to.
+3. Every other cell is locked for the detailed placement, so that only the new cells move to legal sites.
+4. The fill is put back in its old places except where a new cell stands, and the remaining gaps are filled.
+5. A path through a new cell that misses setup, or a new cell whose output misses the slew or load limit, gets a
+   larger drive of the same gate. A hold miss stops the stage.
+6. The wires of the nets whose pins changed are removed, and the global route is closed. The detailed router then
+   routes only those nets.
+
+The flow's own last steps then extract the parasitics, write the netlist and merge the GDS with the tile's, in a
+work folder of their own. The equivalence checker proves the ECO's routed netlist equal to the patched
+synthesized netlist with scan off, before sign-off runs.
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+The ECO has its own sign-off configuration with the locked limits of ``vred``. Its ``[frozen]`` table starts from
+the 1.0 routed layout, rebuilt by make, and keeps ports, pins, pin order, outline, clock tree and placement. Its
+``except`` list names the five removed gates. The ECO's own targets are goals on the frozen figures, set from the
+plan:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - At most
+     - From the plan
+   * - ``cells_added``
+     - 5
+     - five new gates
+   * - ``cells_removed``
+     - 5
+     - five gates of the old cones
+   * - ``cells_moved``
+     - 0
+     - only new cells are placed
+   * - ``nets_rerouted``
+     - 24
+     - 14 kept nets whose pins change, 5 new nets, 5 nets of the removed gates
+
+The goal on ``nets_rerouted`` was first set to 19, from a count that left out the nets of the removed gates, and the
+first frozen run failed it at 24. The plan now computes the count itself, and the goal follows it.

@@ -1,6 +1,10 @@
 set_thread_count $::env(ECO_THREADS)
-foreach lib $::env(ECO_LIBS) {
-    read_liberty $lib
+define_corners slow fast
+foreach lib $::env(ECO_SLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(ECO_FAST_LIBS) {
+    read_liberty -corner fast $lib
 }
 read_db $::env(ECO_START)
 read_sdc $::env(ECO_SDC)
@@ -36,6 +40,7 @@ proc eco_add {name master_name out_pin net_name inputs} {
     }
     lappend ::added $name
     lappend ::touched $net_name
+    dict set ::outputs $name $out_pin
 }
 
 proc eco_rewire {inst_name pin net_name} {
@@ -162,6 +167,7 @@ foreach entry $fill {
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    $inst setSourceType DIST
     incr restored
 }
 puts "eco: [expr {[llength $fill] - $restored}] fill and decap cells left out where new cells stand"
@@ -182,6 +188,47 @@ foreach name [lsort -unique $touched] {
     lappend rerouted $name
 }
 global_route -end_incremental
+
+# repair of the new cells alone: a larger drive of the same gate where a path through
+# one misses setup or its output slew misses the limit; a hold miss stops the stage
+estimate_parasitics -global_routing
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+foreach name $added {
+    set inst [$block findInst $name]
+    set pin [get_pins $name/[dict get $outputs $name]]
+    while 1 {
+        set late [get_property $pin slack_max]
+        set early [get_property $pin slack_min]
+        report_check_types -max_slew -max_capacitance -violators > $::env(ECO_REPORTS)/eco_electrical.txt
+        set electrical [open $::env(ECO_REPORTS)/eco_electrical.txt]
+        set misses [regexp -all -- "\\m$name/" [read $electrical]]
+        close $electrical
+        puts "eco: $name [[$inst getMaster] getName] setup slack $late ps, hold slack $early ps, slew or load misses $misses"
+        if {$early < $hold_margin} {
+            utl::error FLW 64 "eco: $name misses hold by [expr {$hold_margin - $early}] ps"
+        }
+        if {$late >= $setup_margin && $misses == 0} break
+        set master [$inst getMaster]
+        if {![regexp {^(.*x)(\d+)(_ASAP7_75t_\w+)$} [$master getName] -> stem drive flavour]} {
+            utl::error FLW 65 "eco: $name ([$master getName]) misses and has no larger drive"
+        }
+        set larger NULL
+        foreach step {1 2 3 4} {
+            set candidate [$db findMaster $stem[expr {$drive + $step}]$flavour]
+            if {$candidate ne "NULL"} {
+                set larger $candidate
+                break
+            }
+        }
+        if {$larger eq "NULL"} {
+            utl::error FLW 66 "eco: $name ([$master getName]) misses at its largest drive"
+        }
+        $inst swapMaster $larger
+        estimate_parasitics -global_routing
+    }
+}
+
 detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 set report [open $::env(ECO_REPORTS)/eco_edits.txt w]

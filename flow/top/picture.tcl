@@ -19,4 +19,7 @@ set resolution 0.25
 if {[info exists ::env(PICTURE_RESOLUTION)]} {
     set resolution $::env(PICTURE_RESOLUTION)
 }
+if {[info exists ::env(PICTURE_AREA)]} {
+    lappend options -area $::env(PICTURE_AREA)
+}
 save_image -resolution $resolution {*}$options $::env(PICTURE_PNG)
