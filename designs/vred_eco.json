@@ -66,8 +66,8 @@
       "+test=backpressure,done_drain",
       "+test=seed",
       "+test=reset_core,reset_edge,reset_glimpse",
-      "+test=reset_apb",
-      "+test=apb,scan_run",
+      "+test=reset_apb,apb_close,reset_enable",
+      "+test=apb,version,scan_run",
       "+test=park_seed,starve,seed_claim",
       "+test=misuse +monitors=0"
     ]
