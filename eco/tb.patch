@@ -131,7 +131,7 @@
 +      @(negedge clk_core);
 +      waited++;
 +      if (waited > limit) begin
-+        fail($sformatf("%s: beat %0d of job %0d taken %b, seed of job %0d taken %b, %0d cycles after ENABLE",
++        fail($sformatf("%s: beat %0d of job %0d taken %b, seed of job %0d taken %b, after %0d cycles",
 +                       what, first_beat, first_beat_job, job_next[first_beat_job] > first_beat, first_seed_job,
 +                       job_seeded[first_seed_job], limit));
 +        return;
@@ -457,19 +457,20 @@
          "starve":       run_starve();
 --- a/tb/vred_tb_monitor.sv
 +++ b/tb/vred_tb_monitor.sv
-@@ -230,6 +230,11 @@
+@@ -230,6 +230,12 @@
    // the core holds a written CTRL 10 pclk cycles after the write completes, and the ports follow a cycle later
    localparam int CTRL_SETTLE_PCLKS = 11;
  
-+  // An APB reset sets ENABLE to 0, and the core's copy follows up to 13 pclk cycles after rst_apb_n rises, so
-+  // the count waits that long and a cycle more from the last edge that sees the reset. The ports then stay
-+  // closed until ENABLE is written, and that time is not counted either.
++  // An APB reset sets ENABLE to 0, and the core's copy follows up to 13 pclk cycles after rst_apb_n rises. The
++  // count therefore waits 15 cycles from the last edge that sees the reset, one more for the ports and one for
++  // the edge that sees the rise. The ports then stay closed until ENABLE is written, and that time is not
++  // counted either, since the count starts only once a ready output has risen again.
 +  localparam int APB_RESET_SETTLE_PCLKS = 15;
 +
    int      ctrl_settle = CTRL_SETTLE_PCLKS;
    bit      enable_seen = 0;
    bit      results_flowing = 0;
-@@ -240,7 +245,9 @@
+@@ -240,7 +246,9 @@
    bit      seed_low_reported = 0;
  
    always @(posedge pclk) begin
