@@ -1321,8 +1321,29 @@ The RTL change is a patch of ``vred_apb`` in eco/. In the APB side's reset, ``ct
 and ``cfg_pending`` takes 1 in place of 0, so the configuration handshake starts a push of the reset value on the
 first cycle out of reset, exactly as after a write. The ID constant changes in its last bit. No register is added
 or removed, so the scan chains are unchanged. The testbench patch, also in eco/, enables the block by an APB
-write after each reset and adds the 1.1 tests. Make applies both patches to a copy under build/eco/ and
-synthesizes the copy with the project's script.
+write after each reset that leaves it at 0 and adds three tests to the runs of the section Testbench runs. A core
+reset alone takes a fresh copy of the APB side's value, so no write follows it. Make applies both patches to a copy
+under build/eco/ and synthesizes the copy with the project's script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 56
+
+   * - Test
+     - Run
+     - Checks
+   * - ``reset_enable``
+     - with ``reset_apb``
+     - Each reset alone and both together in mid-traffic, with a beat, a seed and an APB read offered in the first
+       cycle after each. The ports stay closed until ``ENABLE`` is written, except after a core reset alone with
+       ``ENABLE`` set, and the first items are then taken and summed correctly.
+   * - ``apb_close``
+     - with ``reset_apb``
+     - An APB reset alone with 48 reductions in flight. The ports close within the bound, and every reduction
+       already accepted returns its result while they stay closed.
+   * - ``version``
+     - with ``apb``
+     - ID reads 0x5652_0101, and CTRL reads 0 after each kind of reset.
 
 Gate-level plan
 ~~~~~~~~~~~~~~~

@@ -183,8 +183,8 @@ ECO_DRC ?= $(wildcard build/signoff/vred_eco/drc build/signoff/vred_eco.drc*/drc
 eco-drc-windows: $(ECO)/final.done
 	$(or $(PYTHON_EXE),python3) eco/drc_windows.py --start $(TOP)/final.def --final $(ECO)/final.def $(if $(ECO_DRC),--drc $(ECO_DRC))
 
-# pictures of the routed ECO top, whole and around the changed cells (east edge, um)
-ECO_PICTURE_AREA ?= 340 130 370.224 180
+# pictures of the routed ECO top, whole and around the new cells (east edge, um)
+ECO_PICTURE_AREA ?= 355 140 370.224 170
 .PHONY: picture-eco
 picture-eco: $(ECO)/final.png $(ECO)/final_area.png
 
@@ -194,5 +194,6 @@ $(ECO)/final.png: $(ECO)/final.done
 
 $(ECO)/final_area.png: $(ECO)/final.done
 	cd $(ECO) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=final.def PICTURE_PNG=final_area.png PICTURE_ROUTES=1 \
-	  PICTURE_AREA='$(ECO_PICTURE_AREA)' PICTURE_RESOLUTION=0.02 PICTURE_TILE_LEF=$(abspath $(TOP_TILE_LEF)) \
+	  PICTURE_AREA='$(ECO_PICTURE_AREA)' PICTURE_RESOLUTION=0.01 \
+	  PICTURE_TILE_LEF=$(abspath $(TOP_TILE_LEF)) \
 	  openroad -exit $(abspath $(TOP_FLOW))/picture.tcl > picture_area.log 2>&1

@@ -17,6 +17,24 @@ vred,setup_slack_ns,0.099482
 vred,synth_cells,89517
 vred,timed_endpoints,121329
 vred,wire_length_um,1.35985e+06
+vred_eco,bench_cycles,6611
+vred_eco,bench_lone_cycles_per_beat,72
+vred_eco,bench_lone_latency_excess_cycles,7
+vred_eco,bench_ordered_beats_per_cycle,1
+vred_eco,bench_tree_beats_per_cycle,0.5
+vred_eco,cell_area_um2,18327.2
+vred_eco,core_area_um2,66982.4
+vred_eco,die_area_um2,69372.6
+vred_eco,excepted_endpoints,6710
+vred_eco,exceptions,22
+vred_eco,hold_slack_ns,0.007533
+vred_eco,max_delays_ns,16.25
+vred_eco,period_ns,1.25
+vred_eco,power_mw,228.149
+vred_eco,setup_slack_ns,0.099482
+vred_eco,synth_cells,89750
+vred_eco,timed_endpoints,121329
+vred_eco,wire_length_um,1.3599e+06
 vred_tile,bench_cycles,6611
 vred_tile,bench_lone_cycles_per_beat,72
 vred_tile,bench_lone_latency_excess_cycles,7
