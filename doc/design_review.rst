@@ -184,6 +184,21 @@ a directed test on the design as it stood before any change.
        for it. Moving the feeders' mask bits into the tile was considered and not taken: it would leave the top
        near 83,000 cells and change the hardened tile's ports.
      - ``signoff`` size check (passes: 10,177 and 89,055 cells, buffers and ties aside)
+   * - R21
+     - The run records of release 1.0 give the top's worst setup path only for an early run and the tile's not
+       at all, so a reader cannot see what limits either level.
+     - low
+     - The record of release 1.1 gives, for each level, the worst setup path at SS and the worst hold path at FF
+       from sign-off's reports, with start, end, slack and the stage that dominates.
+     - the 1.1 clean run's timing reports (record of the ECO, section Worst paths)
+   * - R22
+     - Sign-off's deck draws 145 of the top's 722 windows in a run, so an ECO's cells and wires can lie outside
+       every draw.
+     - medium
+     - The windows that hold the ECO's cells and changed nets are listed by a script, and further seeds were
+       run until each of them had been drawn.
+     - ``make eco-drc-windows``: four windows, checked by the default draw and by ``--seed 4`` and ``--seed 5``
+       on the released layout, with no marker
 
 A case of a tree reduction of 4,097 beats, whose last beat with ``op_last`` is dropped, was found not to hold: the
 intake closes the reduction at its 4,096th beat, so a later tree reduction on another tag starts and returns

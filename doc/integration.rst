@@ -520,6 +520,14 @@ the constraints.
      -
      -
 
+Release 1.1 changes only the top's netlist, by five gates in the APB registers, and keeps its pins, outline, clock
+tree and placement. ``make views-eco`` writes its views from the ECO's routed database into build/views/vred_eco/,
+with the same files and names as above. The clean run of the 1.1 release wrote them from commit 9c5b118, and its
+manifest names that commit. The tile's views are those of 1.0. Compared pin by pin with the 1.0 top's views of the same
+run, the 1.1 timing models differ on 56 of 2,524 pins at each corner, all on pclk: the APB ports, ``pclk``,
+``rst_apb_n``, ``scan_en`` and ``scan_out[39]``. The largest change at SS is 69.9 ps, in the setup arc of
+``apb_pwdata[0]``, whose path now runs through the new gates. No arc of a clk_core port changed.
+
 Setup is signed off at the slow corner and hold at the fast corner. The tile's abstract and its three timing
 models were written and read by the top's own flow and sign-off runs. The clean rebuild and the release run wrote the
 top's views, and their checks passed; no run on record has read them into a chip-level flow.

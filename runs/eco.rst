@@ -134,3 +134,52 @@ The seeds were found by starting ``--only drc`` runs with seeds 4 to 8 on the EC
 that each wrote before its deck ran. Seeds 6 to 8 drew no window that the default draw and seeds 4 and 5 leave
 out, and were stopped there. A cell counts in each window that a 2 x 1 um box at its origin reaches. The
 results of the draws on the released layout are in the release record.
+
+Worst paths
+-----------
+
+From sign-off's timing reports of the 1.1 runs, the worst path of each level in either mode (setup at SS and hold
+at FF, the shift mode's worst being the same path or easier):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 26 26 10 20
+
+   * - Level
+     - Check
+     - Start
+     - End
+     - Slack
+     - Dominant stage
+   * - tile
+     - setup, SS
+     - ``inject_ctl`` (input port)
+     - ``u_add0.s1_exp_diff[10]``
+     - +42.4 ps
+     - the port's 350 ps input budget, then the exponent subtractor's carry chain (eight full-adder carry stages,
+       about 300 ps)
+   * - tile
+     - hold, FF
+     - ``scan_in[0]`` (input port)
+     - ``hop_flags[0]`` (scan input)
+     - +13.2 ps
+     - the port's zero minimum delay at the registers' mean clock arrival, against a capture clock 20 ps later;
+       one 30 ps hold buffer carries it
+   * - top
+     - setup, SS
+     - ``res_ready`` (input port)
+     - ``u_result.count[1]``
+     - +99.5 ps
+     - the port's 500 ps input budget, then the result counter's two full adders (215 ps) and three hold delay
+       cells (115 ps) that the port's zero minimum delay calls for
+   * - top
+     - hold, FF
+     - ``apb_pwdata[3]`` (input port)
+     - ``u_apb.request_clear[3]``
+     - +7.5 ps
+     - the port's zero minimum delay against a capture clock 11 ps later than the launch reference; one delay cell
+       and one gate carry it
+
+Both top paths are the same as in release 1.0 and lie outside the ECO's cones. The worst path through a new cell
+is the crossing from ``u_apb.reply_error`` on clk_core to ``u_apb.read_data[0]`` under its 1.25 ns maximum delay,
+with +889.7 ps (``eco_cell_3``, ``eco_cell_2``).

@@ -370,6 +370,46 @@ where the run was routed). Overflow is the global router's total. Cells exclude 
      - 0 (145 of 722 windows, 145 more with --seed 3)
      - 89,055 cells of its own, 370.22 x 187.38 um
      - release
+   * - top ECO 1.1 first layout (0ea6cda, frozen and goals)
+     - top
+     - ECO routed, GDS
+     - not run
+     - not run
+     - not run
+     - not reported
+     - 0 (router)
+     - 5 cells in, 5 out, 24 nets; goal on nets failed (24 of 19)
+     - eco
+   * - top ECO 1.1, logic, timing and layout groups (0ea6cda)
+     - top
+     - ECO routed, GDS
+     - +99.5 ps
+     - 0
+     - +7.5 ps
+     - not reported
+     - not run
+     - power and IR failed (the 1.0 bench waits for ports that 1.1 keeps closed); stopped before the constraint audit ended
+     - eco
+   * - tile, clean run of 1.1 (9c5b118)
+     - tile
+     - GDS, whole run, SIGNOFF PASS
+     - +42.4 ps
+     - 0
+     - +13.2 ps
+     - 0
+     - 0
+     - 10,177 cells, 58.32 x 58.32 um
+     - release
+   * - top ECO, clean run of 1.1 (9c5b118)
+     - top
+     - ECO GDS, whole run, SIGNOFF PASS
+     - +99.5 ps
+     - 0
+     - +7.5 ps
+     - not reported
+     - 0 (145 of 722 windows, 290 more with --seed 4 and 5)
+     - 89,750 cells synthesized, 370.22 x 187.38 um
+     - release, eco
 
 Testbench and mutant runs are recorded in bench_and_mutants and seed_bound, and the first synthesis counts in
-first_synthesis.
+first_synthesis. The 1.1 testbench is recorded in eco_bench.
