@@ -81,6 +81,12 @@ the ECO's ended ``Verdict: NOT-EQUIVALENT (exit 1)``.
 
 No register was added, so the scan chains are those of 1.0, and the own shift check runs on the ECO's netlist.
 
+.. image:: vred_eco_area.png
+   :alt: east edge of the ECO's top, 355 to 370 um by 140 to 170 um, with a tile at the left and the APB logic's rows
+
+The picture shows the ECO's neighbourhood (``make picture-eco``): the five new cells stand in the rows at the
+east edge between 149 and 160 um, among the 1.0 cells, which did not move.
+
 Frozen figures
 --------------
 
