@@ -37,3 +37,8 @@ The run now leaves that line out of its verdict check (f3b5210), and the next cl
 with the last timing checks of a whole sign-off run on four other cores. On 3c1583e, with the machine otherwise idle, a clean clone passed in
 14.4 minutes. The top's stream is the longest: its mutant draw took 594 s at 5 jobs, against 141 s for the tile's
 at 4.
+
+Release 1.1 adds the ECO configuration's lock, design and bench checks on the patched copy (``make eco-copy``,
+then ``signoff run signoff/vred_eco.toml --only lock,design,bench``) at the end of the tile's stream, which
+finishes well before the top's. A clean clone of d102aa7 with an empty home folder passed in 15.7 minutes (941 s),
+beside the constraint audit of a whole sign-off run on two other cores; the ECO's bench passed 16 of 16 there.
