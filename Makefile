@@ -4,13 +4,21 @@ include tools/tools.mk
 include tools/views.mk
 include tools/eco.mk
 
+# The grade: empty for the 800 MHz grade (releases 1.0 and 1.1), 900 for the 900 MHz grade
+# (release 2.0), whose sources, folders and settings flow/grade900.mk gives. The targets of
+# a grade are the same; 'make GRADE=900 final-tile' builds the grade's tile.
+GRADE ?=
+include flow/grade900.mk
+
 .PHONY: all
 all: place-tile
 
 TILE_RTL ?= rtl/vred_tile.sv rtl/vred_fpadd.sv rtl/vred_clock_gate.sv
-TILE_SDC := constraints/vred_tile.func.sdc
-TILE_FLOW := flow/tile
-TILE := build/vred_tile
+TILE_SDC ?= constraints/vred_tile.func.sdc
+TILE_SHIFT_SDC ?= constraints/vred_tile.shift.sdc
+TILE_FLOW ?= flow/tile
+TILE ?= build/vred_tile
+TILE_CONFIG ?= signoff/vred_tile.toml
 TILE_RESULTS := $(abspath $(TILE))/orfs/results/asap7/vred_tile/base
 
 # the flow's own make, told never to remake 1_2_yosys.v and .sdc, which come from synth-tile
@@ -167,7 +175,7 @@ slices-tile:
 
 .PHONY: early-tile
 early-tile: $(TILE)/place.done
-	signoff run signoff/vred_tile.toml --early $(TILE)/place.def
+	signoff run $(TILE_CONFIG) --early $(TILE)/place.def
 
 # pictures of the placed and the routed tile
 .PHONY: picture-tile
@@ -189,8 +197,10 @@ check-tools:
 	done
 	@test -d $(FLOW_HOME)/platforms/asap7 || { echo "missing flow scripts in FLOW_HOME"; exit 1; }
 
-# CI runs three streams side by side within the machine's 15 cores: the tile's
-# sign-off checks, the top's, and the layout with its own checks
+# CI runs three streams side by side within the machine's 15 cores: the tile's sign-off
+# checks of both grades, the top's of both grades, and the 900 MHz grade's layout with the
+# reset checks of its own bench. The mutants and coverage of the 900 MHz top run because its
+# RTL differs from release 1.1's; its tile's RTL is that of 1.1.
 CI_TILE_JOBS ?= 4
 CI_TOP_JOBS ?= 5
 CI_LAYOUT_THREADS ?= 6
@@ -204,22 +214,26 @@ ci-tile:
 	signoff run signoff/vred_tile.toml --only lock,design,bench -j $(CI_TILE_JOBS) --out build/signoff/vred_tile.bench
 	signoff run signoff/vred_tile.toml --only mutants -j $(CI_TILE_JOBS) --out build/signoff/vred_tile.mutants
 	signoff run signoff/vred_tile.toml --only coverage -j $(CI_TILE_JOBS) --out build/signoff/vred_tile.coverage
-	$(MAKE) eco-copy
+	$(MAKE) eco-copy g900-copy
 	signoff run signoff/vred_eco.toml --only lock,design,bench -j $(CI_TILE_JOBS) --out build/signoff/vred_eco.bench
+	signoff run signoff/vred_tile_900.toml --only lock,design,bench -j $(CI_TILE_JOBS) --out build/signoff/vred_tile_900.bench
 
 ci-top:
+	$(MAKE) g900-copy
 	signoff run signoff/vred.toml --only lock,design,bench -j $(CI_TOP_JOBS) --out build/signoff/vred.bench
-	signoff run signoff/vred.toml --only mutants -j $(CI_TOP_JOBS) --out build/signoff/vred.mutants
-	signoff run signoff/vred.toml --only coverage -j $(CI_TOP_JOBS) --out build/signoff/vred.coverage
+	signoff run signoff/vred_900.toml --only lock,design,bench -j $(CI_TOP_JOBS) --out build/signoff/vred_900.bench
+	signoff run signoff/vred_900.toml --only mutants -j $(CI_TOP_JOBS) --out build/signoff/vred_900.mutants
+	signoff run signoff/vred_900.toml --only coverage -j $(CI_TOP_JOBS) --out build/signoff/vred_900.coverage
 
 ci-layout:
 	tests/skid_depth/run.sh 6
-	$(MAKE) place-tile THREADS=$(CI_LAYOUT_THREADS)
-	$(MAKE) equivalence-tile check-floorplan-tile early-tile THREADS=$(CI_LAYOUT_THREADS)
-	$(MAKE) views-tile THREADS=$(CI_LAYOUT_THREADS)
-	$(MAKE) early-top-synth THREADS=$(CI_LAYOUT_THREADS)
-	$(MAKE) final-top THREADS=$(CI_LAYOUT_THREADS)
-	$(MAKE) check-floorplan-top THREADS=$(CI_LAYOUT_THREADS)
+	$(MAKE) g900-copy
+	$(MAKE) bench-resets
+	$(MAKE) final-tile-900 THREADS=$(CI_LAYOUT_THREADS)
+	$(MAKE) GRADE=900 equivalence-tile check-floorplan-tile early-tile THREADS=$(CI_LAYOUT_THREADS)
+	$(MAKE) GRADE=900 early-top-synth THREADS=$(CI_LAYOUT_THREADS)
+	$(MAKE) final-900 THREADS=$(CI_LAYOUT_THREADS)
+	$(MAKE) GRADE=900 check-floorplan-top THREADS=$(CI_LAYOUT_THREADS)
 
 .PHONY: clean-tile
 clean-tile:
@@ -240,16 +254,31 @@ include flow/eco.mk
 # equivalence proofs of mutants that no test can catch
 -include tests/mutants/proofs.mk
 
-# every level from its sources to GDS, the top of release 1.0 and the ECO of release 1.1
-# on it, with views and pictures, then the whole sign-off of the tile, and the ECO's top
-# beside the own checks on its layout; every sign-off step runs even when an earlier one
-# fails. A release run, SIGNOFF_FLAGS=--release, compares its figures with the record
-# that a run with the default --record has written and that is committed.
+# Release 2.0, the 900 MHz grade: both of its levels from the sources to GDS, with views
+# and pictures, then the whole sign-off of its tile, and of its top beside the own checks
+# on the grade's layout. The routed levels of releases 1.0 and 1.1 are rebuilt first, since
+# their netlists are compared with the released ones and the [frozen] checks start from
+# their DEFs. Every sign-off step runs even when an earlier one fails. A release run,
+# SIGNOFF_FLAGS=--release, compares its figures with the record that a run with the
+# default --record has written and that is committed.
 SIGNOFF_JOBS ?= 11
 SIGNOFF_FLAGS ?= --record
 
 .PHONY: signoff
 signoff:
+	status=0; $(MAKE) releases || status=1; \
+	$(MAKE) final-900 && $(MAKE) views-900 picture-900 || exit 1; \
+	signoff run signoff/vred_tile_900.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vred_tile_900 || status=1; \
+	{ $(MAKE) -k checks-900 > build/checks_900.log 2>&1; echo $$? > build/checks_900.status; } & \
+	signoff run signoff/vred_900.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vred_900 || status=1; \
+	wait; cat build/checks_900.log; [ "$$(cat build/checks_900.status)" = 0 ] || status=1; \
+	exit $$status
+
+# Release 1.1, the 800 MHz grade: every level from its sources to GDS, the top of release
+# 1.0 and the ECO of release 1.1 on it, with views and pictures, then the whole sign-off of
+# the tile, and the ECO's top beside the own checks on its layout.
+.PHONY: signoff-1.1
+signoff-1.1:
 	$(MAKE) final-tile views-tile
 	$(MAKE) final-top
 	$(MAKE) eco-final
@@ -277,7 +306,7 @@ signoff-top-1.0:
 # the top's constraints on its synthesized netlist
 .PHONY: early-top-synth
 early-top-synth: $(TOP)/synth/synth.v
-	signoff run signoff/vred.toml --early $(TOP)/synth/synth.v --out build/signoff/vred.early_synth
+	signoff run $(TOP_CONFIG) --early $(TOP)/synth/synth.v --out build/signoff/$(notdir $(basename $(TOP_CONFIG))).early_synth
 
 # pictures of the placed and the routed top
 .PHONY: picture-top

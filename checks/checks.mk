@@ -1,6 +1,6 @@
 include tools/sim.mk
 
-CHECKS := build/checks
+CHECKS ?= build/checks
 CHECK_OUT ?= $(CHECKS)
 CHECK_THREADS := 3
 CHECK_LEF_FOLDER := $(ASAP7)/lef
@@ -13,21 +13,21 @@ CHECK_SRAM_MODEL := tb/fakeregfile_128x64.sv
 # Only files that no rule of the layout's make builds may stand as prerequisites here, so
 # that a check never starts a stage of the layout. The synthesized netlists are therefore
 # read without being named as prerequisites.
-CHECK_TILE_RESULTS := build/vred_tile/orfs/results/asap7/vred_tile/base
-CHECK_TILE_DEF ?= build/vred_tile/final.def
-CHECK_TILE_NETLIST ?= build/vred_tile/final.v
+CHECK_TILE_RESULTS := $(TILE_RESULTS)
+CHECK_TILE_DEF ?= $(TILE)/final.def
+CHECK_TILE_NETLIST ?= $(TILE)/final.v
 CHECK_TILE_SPEF ?= $(CHECK_TILE_RESULTS)/6_final.spef
-CHECK_TILE_LEF ?= build/vred_tile/views/vred_tile.lef
-CHECK_TILE_SYNTH ?= build/vred_tile/synth/synth.v
+CHECK_TILE_LEF ?= $(TILE)/views/vred_tile.lef
+CHECK_TILE_SYNTH ?= $(TILE)/synth/synth.v
 CHECK_TILE_SITES ?= $(CHECK_TILE_RESULTS)/slice_sites.tsv
 
 # routed top, or the placed one with CHECK_TOP_DEF=build/vred/cts.def CHECK_TOP_NETLIST=build/vred/cts.v
 # CHECK_TOP_SPEF= (its own wires are then left out of the timing, which is reported as a miss)
-CHECK_TOP_RESULTS := build/vred/orfs/results/asap7/vred/base
-CHECK_TOP_DEF ?= build/vred/final.def
-CHECK_TOP_NETLIST ?= build/vred/final.v
+CHECK_TOP_RESULTS := $(TOP_RESULTS)
+CHECK_TOP_DEF ?= $(TOP)/final.def
+CHECK_TOP_NETLIST ?= $(TOP)/final.v
 CHECK_TOP_SPEF ?= $(CHECK_TOP_RESULTS)/6_final.spef
-CHECK_TOP_SYNTH ?= build/vred/synth/synth.v
+CHECK_TOP_SYNTH ?= $(TOP)/synth/synth.v
 CHECK_TOP_SITES ?= $(CHECK_TOP_RESULTS)/slice_sites.tsv
 CHECK_RESET_NETLIST ?= $(CHECK_TOP_NETLIST)
 
@@ -44,10 +44,12 @@ CHECK_SLICE_SHARE ?= 95
 # both resets held together for 4 pclk cycles (16 clk_core cycles)
 CHECK_CORE_RESET_CYCLES ?= 16
 CHECK_APB_RESET_CYCLES ?= 4
+CHECK_PERIOD_NS ?= 1.25
 
-CHECK_FUNC_SDC := constraints/vred.func.sdc
-CHECK_SHIFT_SDC := constraints/vred.shift.sdc
-CHECK_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+CHECK_FUNC_SDC := $(TOP_SDC)
+CHECK_SHIFT_SDC := $(TOP_SHIFT_SDC)
+CHECK_DESIGN ?= design.json
+CHECK_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(CHECK_DESIGN)'))['files']))")
 
 # cell models
 # The platform models only the RVT cells. The LVT and SLVT cells behave alike, so each
@@ -78,7 +80,7 @@ define reset_x
 rm -rf $(1) && mkdir -p $(1)
 (cat $(CHECKS)/cells/cells.f; realpath $(2) $(CHECK_SRAM_MODEL) tests/reset_x/reset_x_tb.sv) > $(1)/files.f
 @start=$$(date +%s.%N); ($(call simulate,$(1),$(1)/files.f,reset_x_tb,, \
-  +core_reset_cycles=$(CHECK_CORE_RESET_CYCLES) +apb_reset_cycles=$(CHECK_APB_RESET_CYCLES),$(3))); status=$$?; \
+  +core_reset_cycles=$(CHECK_CORE_RESET_CYCLES) +apb_reset_cycles=$(CHECK_APB_RESET_CYCLES) +period_ns=$(CHECK_PERIOD_NS),$(3))); status=$$?; \
   grep -h "^ok\|^MISS\|resets asserted" $(1)/sim.log; [ $$status -eq 0 ] || grep -h "^ERROR\|error:" $(1)/sim.log | head -5; \
   echo "reset simulation of the $(3): $$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }") s"; exit $$status
 endef

@@ -1,4 +1,4 @@
-VIEWS := build/views
+VIEWS ?= build/views
 TILE_VIEWS := $(VIEWS)/vred_tile
 TOP_VIEWS := $(VIEWS)/vred
 VIEW_TECH_LEF := $(ASAP7)/lef/asap7_tech_1x_201209.lef
@@ -69,12 +69,12 @@ $(TILE_VIEWS)/vred_tile_slow.lib $(TILE_VIEWS)/vred_tile_typ.lib $(TILE_VIEWS)/v
 
 # tile: constraints of both modes after the tree
 $(TILE_VIEWS)/constraints.hash: FORCE | $(TILE)/final.done
-	$(call hash,$(TILE)/final.done constraints/vred_tile.func.sdc constraints/vred_tile.shift.sdc flow/mode_sdc.tcl tools/views.mk,$(SLOW_LIBS) $(FAST_LIBS))
+	$(call hash,$(TILE)/final.done $(TILE_SDC) $(TILE_SHIFT_SDC) flow/mode_sdc.tcl tools/views.mk,$(SLOW_LIBS) $(FAST_LIBS))
 
 $(TILE_VIEWS)/vred_tile.func.sdc $(TILE_VIEWS)/vred_tile.shift.sdc: $(TILE_VIEWS)/vred_tile.%.sdc: $(TILE_VIEWS)/constraints.hash
 	rm -f $@ && mkdir -p $(@D)/work
 	$(call layout_script,flow/mode_sdc.tcl,$(@D)/work/$*.sdc.log,VIEW_ODB=$(TILE_RESULTS)/6_final.odb \
-	  VIEW_SPEF=$(TILE_RESULTS)/6_final.spef VIEW_SDC=constraints/vred_tile.$*.sdc \
+	  VIEW_SPEF=$(TILE_RESULTS)/6_final.spef VIEW_SDC=$(if $(filter func,$*),$(TILE_SDC),$(TILE_SHIFT_SDC)) \
 	  VIEW_SLOW_LIBS='$(SLOW_LIBS)' VIEW_FAST_LIBS='$(FAST_LIBS)' VIEW_OUT=$(@D)/work/vred_tile.$*.sdc)
 	test -s $(@D)/work/vred_tile.$*.sdc && mv $(@D)/work/vred_tile.$*.sdc $@
 
@@ -135,13 +135,13 @@ $(TOP_VIEWS)/vred_slow.lib $(TOP_VIEWS)/vred_typ.lib $(TOP_VIEWS)/vred_fast.lib 
 
 # top: constraints of both modes after the tree
 $(TOP_VIEWS)/constraints.hash: FORCE | $(TOP)/final.done $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB)
-	$(call hash,$(TOP)/final.done constraints/vred.func.sdc constraints/vred.shift.sdc $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) \
+	$(call hash,$(TOP)/final.done $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB) \
 	  flow/mode_sdc.tcl tools/views.mk,$(TOP_SLOW_VIEW_LIBS) $(TOP_FAST_VIEW_LIBS))
 
 $(TOP_VIEWS)/vred.func.sdc $(TOP_VIEWS)/vred.shift.sdc: $(TOP_VIEWS)/vred.%.sdc: $(TOP_VIEWS)/constraints.hash
 	rm -f $@ && mkdir -p $(@D)/work
 	$(call layout_script,flow/mode_sdc.tcl,$(@D)/work/$*.sdc.log,VIEW_ODB=$(TOP_RESULTS)/6_final.odb \
-	  VIEW_SPEF=$(TOP_RESULTS)/6_final.spef VIEW_SDC=constraints/vred.$*.sdc \
+	  VIEW_SPEF=$(TOP_RESULTS)/6_final.spef VIEW_SDC=$(if $(filter func,$*),$(TOP_SDC),$(TOP_SHIFT_SDC)) \
 	  VIEW_SLOW_LIBS='$(TOP_SLOW_VIEW_LIBS)' VIEW_FAST_LIBS='$(TOP_FAST_VIEW_LIBS)' VIEW_OUT=$(@D)/work/vred.$*.sdc)
 	test -s $(@D)/work/vred.$*.sdc && mv $(@D)/work/vred.$*.sdc $@
 

@@ -1,7 +1,9 @@
 TOP_RTL ?= $(filter-out rtl/vred_fpadd.sv,$(wildcard rtl/*.sv))
-TOP_SDC := constraints/vred.func.sdc
-TOP_FLOW := flow/top
-TOP := build/vred
+TOP_SDC ?= constraints/vred.func.sdc
+TOP_SHIFT_SDC ?= constraints/vred.shift.sdc
+TOP_FLOW ?= flow/top
+TOP ?= build/vred
+TOP_CONFIG ?= signoff/vred.toml
 TOP_RESULTS := $(abspath $(TOP))/orfs/results/asap7/vred/base
 
 # the tile enters as a hardened block: its abstract and its slow timing view
@@ -111,7 +113,7 @@ slices-top:
 
 .PHONY: early-top
 early-top: $(TOP)/place.done
-	signoff run signoff/vred.toml --early $(TOP)/place.def
+	signoff run $(TOP_CONFIG) --early $(TOP)/place.def
 
 # hold buffers of the routed top, grouped by the paths they pad, at one corner
 HOLD_CORNER ?= fast

@@ -23,7 +23,12 @@ module reset_x_tb;
   logic [31:0] apb_prdata;
 
   // the two clocks run from time zero, apart in period and phase
-  always #0.625 clk_core = ~clk_core;
+  real core_period = 1.25;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
   initial begin
     #1.1;
     forever #2.5 pclk = ~pclk;

@@ -1,0 +1,1 @@
+../tile/dont_use.tcl

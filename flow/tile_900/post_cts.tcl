@@ -1,0 +1,1 @@
+../tile/post_cts.tcl

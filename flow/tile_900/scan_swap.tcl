@@ -1,0 +1,1 @@
+../tile/scan_swap.tcl
