@@ -251,6 +251,9 @@ include flow/eco.mk
 # the project's own checks: flat timing, scan shift, four-state reset and the targets
 -include checks/checks.mk
 
+# the reset bench of its own (tests/resets)
+include tests/resets/resets.mk
+
 # equivalence proofs of mutants that no test can catch
 -include tests/mutants/proofs.mk
 

@@ -67,6 +67,36 @@ def windows_of_box(x1, y1, x2, y2, size):
     return result
 
 
+def drawn_windows(folders, size, units):
+    """the windows that each sign-off DRC folder drew, from the median centre of each clip's layers"""
+    import klayout.db as db
+    drawn = {}
+    for folder in folders:
+        clips = sorted(glob.glob(os.path.join(folder, "window*.gds")))
+        if not clips:
+            print(f"error: no window clips in {folder}", file=sys.stderr)
+            sys.exit(1)
+        for clip in clips:
+            layout = db.Layout()
+            layout.read(clip)
+            top = layout.top_cell()
+            xs = []
+            ys = []
+            for index in layout.layer_indexes():
+                box = db.Region(top.begin_shapes_rec(index)).bbox().to_dtype(layout.dbu)
+                if box.empty():
+                    continue
+                xs.append((box.left + box.right) / 2)
+                ys.append((box.bottom + box.top) / 2)
+            if not xs:
+                print(f"error: {clip} holds no shapes", file=sys.stderr)
+                sys.exit(1)
+            centre = (sorted(xs)[len(xs) // 2] * units, sorted(ys)[len(ys) // 2] * units)
+            window = (int(centre[0] // size[0]), int(centre[1] // size[1]))
+            drawn.setdefault(window, []).append(folder)
+    return drawn
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--start", required=True, help="DEF before the ECO")
@@ -104,32 +134,7 @@ def main():
     print(f"die: {columns} x {rows} windows of {size[0] / units:.3f} x {size[1] / units:.3f} um")
     print(f"windows the ECO touches: {len(touched)}")
 
-    drawn = {}
-    if args.drc:
-        import klayout.db as db
-        for folder in args.drc:
-            clips = sorted(glob.glob(os.path.join(folder, "window*.gds")))
-            if not clips:
-                print(f"error: no window clips in {folder}", file=sys.stderr)
-                sys.exit(1)
-            for clip in clips:
-                layout = db.Layout()
-                layout.read(clip)
-                top = layout.top_cell()
-                xs = []
-                ys = []
-                for index in layout.layer_indexes():
-                    box = db.Region(top.begin_shapes_rec(index)).bbox().to_dtype(layout.dbu)
-                    if box.empty():
-                        continue
-                    xs.append((box.left + box.right) / 2)
-                    ys.append((box.bottom + box.top) / 2)
-                if not xs:
-                    print(f"error: {clip} holds no shapes", file=sys.stderr)
-                    sys.exit(1)
-                centre = (sorted(xs)[len(xs) // 2] * units, sorted(ys)[len(ys) // 2] * units)
-                window = (int(centre[0] // size[0]), int(centre[1] // size[1]))
-                drawn.setdefault(window, []).append(folder)
+    drawn = drawn_windows(args.drc, size, units) if args.drc else {}
     for window in sorted(touched):
         where = drawn.get(window)
         state = f"checked by {', '.join(sorted(set(where)))}" if where else "not checked"

@@ -43,6 +43,7 @@ $(TOP)/synth/synth.v: $(TOP)/synth.hash
 floorplan-top: $(TOP)/floorplan.done
 
 TOP_FLOORPLAN_INPUTS := $(TOP_SDC) $(TOP_TILE_LEF) tools/layout.tcl $(TOP_FLOW)/post_floorplan.tcl \
+  $(wildcard $(TOP_FLOW)/pins_*.tsv) \
   $(addprefix $(TOP_FLOW)/,config.mk outline.mk floorplan.tcl macros.tcl pins.tcl slices.tcl pdn.tcl) \
   flow/tile/scan_swap.tcl flow/tile/dont_use.tcl
 
