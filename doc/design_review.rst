@@ -199,6 +199,47 @@ a directed test on the design as it stood before any change.
        run until each of them had been drawn.
      - ``make eco-drc-windows``: four windows, checked by the default draw and by ``--seed 4`` and ``--seed 5``
        on the released layout, with no marker
+   * - G1
+     - The 900 MHz grade's misses were first taken from placement slack (about -25 ps). From the routed 800 MHz
+       sign-off the tile's worst path (an inject input into the first adder) goes from +42.4 to about -97 ps,
+       flat timing to about -96 ps and the top to about -40 ps, and the other adder stages keep too little for
+       moving work between stages to pay for it.
+     - high
+     - The misses are restated from the routed figures, and the levers are taken in order: SLVT and upsizing by
+       synthesis and repair at 1.111 ns, the tile/top budgets derived again from the routed inject paths, then
+       placement, then retiming (the plan, section The 900 MHz grade).
+     - placed and routed timing of each level at 1.111 ns, with the worst paths and their dominant stage in the
+       record of the grade (runs/grade900.rst)
+   * - G2
+     - A core reset of 4 clk_core cycles lasts 4.44 ns at 900 MHz, less than a pclk period. A RESULTS read set
+       up inside it can be sampled by neither pclk edge and is served after the release with data and no
+       ``apb_pslverr``, which ``reset_glimpse`` forbids.
+     - high
+     - The grade holds the core's reset state for the APB side 7 clk_core cycles after the release, at least
+       one pclk period and a synchronizer cycle for the shortest reset. The bounds given in ns and cycles are
+       restated for 1.111 ns in the plan.
+     - ``test=reset_core,reset_edge,reset_glimpse`` at 1.111 ns, which passes on the grade's RTL and also on the
+       1.1 RTL, since its four phases miss the case; ``reset_sweep`` of tests/resets, core resets of 4 and 2 cycles
+       at 32 pclk phases, which fails on the 1.1 RTL at 1.111 ns (3 phases) and passes on the grade's
+   * - G3
+     - The testbench's core-reset offsets are fixed in ns (0.01 to 1.24 ns after an edge). At 1.111 ns the two
+       latest land after the next edge, so no fall within 0.36 ns of an edge is tested, and the unchanged bench
+       still passes.
+     - medium
+     - Late reset falls get checks of their own, at fractions of the period.
+     - ``reset_fraction`` of tests/resets, falls at 0.9 and 0.99 of the period
+   * - G4
+     - About 248 mW at TT puts the top's IR drop near 1.8% of its 2% share. More M8 and M9 straps would change
+       the top's supply pins, where the chip's grid lands.
+     - medium
+     - M8 and M9 stay as in 1.1, and margin is found below them (M5 straps and M5 to M8 via stacks).
+     - sign-off's IR check of ``vred_900`` on both rails, and its ``[frozen]`` check of pins against 1.1
+   * - G5
+     - The drop analysis charged each SRAM 4 mW, an 800 MHz figure. The same accesses per cycle draw 4.5 mW at
+       900 MHz.
+     - low
+     - The grade's limits charge 4.5 mW per SRAM.
+     - sign-off's IR check of ``vred_900``
 
 A case of a tree reduction of 4,097 beats, whose last beat with ``op_last`` is dropped, was found not to hold: the
 intake closes the reduction at its 4,096th beat, so a later tree reduction on another tag starts and returns

@@ -14,6 +14,11 @@ the core's copy follows within the CTRL bound, so the operand and seed ports acc
 ``ENABLE`` = 1. This lets firmware configure the core before traffic starts. Where a value below differs between the
 releases, the row gives both, marked 1.0 and 1.1; every other row applies to both.
 
+Release 2.0 is the 900 MHz grade of release 1.1: the same function, ports and registers, with clk_core at 1.111
+ns. Its pins and outline are those of 1.1. It holds the core's reset state for the APB side 7 clk_core cycles
+after the release, so that the APB side sees every core reset of 2 cycles or more. Where a bound differs at 900
+MHz, the row gives the 2.0 value beside the other.
+
 Ports
 -----
 
@@ -36,7 +41,7 @@ reset value are meaningful only with their valid bit.
      - 1
      -
      -
-     - Core clock, 1.25 ns
+     - Core clock, 1.25 ns (1.111 ns in 2.0)
    * - ``pclk``
      - in
      - 1
@@ -444,7 +449,8 @@ row says otherwise. The bounds include one extra cycle at each synchronizer for 
        ``op_ready`` and ``seed_ready`` follow one clk_core cycle later.
    * - Fresh copy after a core reset
      - ``op_ready`` and ``seed_ready`` can be 1 at most 30 ns after ``rst_core_n`` rises (4 clk_core cycles
-       to the core's release and 5 pclk cycles), when the copy has ``ENABLE`` set
+       to the core's release and 5 pclk cycles), when the copy has ``ENABLE`` set. In 2.0 the same 30 ns
+       hold (4.44 ns and 5 pclk cycles).
    * - Core's copy after an APB reset (1.1 only)
      - The CTRL bound, counted from the edge on which the APB side leaves reset: the core holds ``ENABLE`` = 0
        at most 13 pclk cycles (65 ns) after ``rst_apb_n`` rises (3 cycles to leave reset and 10), and
@@ -565,12 +571,13 @@ the order is free, the testbench must accept either.
      - Served normally
    * - APB access to a core register during a core reset
      - An access whose setup phase starts at least 3 pclk cycles after ``rst_core_n`` falls, and no later than its
-       rise, ends with ``apb_pslverr`` and read data 0, without wait states. A write has no effect. An access
+       rise, ends with ``apb_pslverr`` and read data 0, without wait states. In 2.0 this holds for every access
+       whose setup phase starts between the fall and the rise. A write has no effect. An access
        that starts closer to either edge ends with an error, with the value before the reset, or with the value
        after the reset. It does not hang.
    * - APB access in the first pclk cycle after a core reset
      - ID and CTRL are served normally. A core-register access returns data if its setup phase starts at least
-       3 pclk cycles after ``rst_core_n`` rises, otherwise it may end with ``apb_pslverr``.
+       3 pclk cycles (2.0: 5 pclk cycles) after ``rst_core_n`` rises, otherwise it may end with ``apb_pslverr``.
    * - APB access during an APB reset
      - An access that has not completed by the edge on which ``apb_pready`` clears is abandoned. An ERR clear
        whose request had reached the core may still take effect.

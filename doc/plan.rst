@@ -521,7 +521,8 @@ Once ``rst_core_n`` is low:
 
 The minimum length is 2 clk_core cycles with clk_core running. A core reset shorter than 4 clk_core cycles may be
 missed by the APB side, in which case a core-register access that overlaps it is served after the release and
-returns the values after reset without an error. The testbench holds the reset for at least 4 cycles.
+returns the values after reset without an error. The testbench holds the reset for at least 4 cycles. The 900 MHz
+grade holds the reset state longer and sees every core reset (section The 900 MHz grade).
 
 After the release the core asks the APB side for a fresh copy of CTRL and keeps ``op_ready`` and ``seed_ready``
 low until it arrives. A beat or seed offered in the first cycle after the release waits and is then accepted
@@ -1423,3 +1424,294 @@ plan:
 
 The goal on ``nets_rerouted`` was first set to 19, from a count that left out the nets of the removed gates, and the
 first frozen run failed it at 24. The plan now computes the count itself, and the goal follows it.
+
+The 900 MHz grade
+-----------------
+
+The 900 MHz grade is the same block, with the function of release 1.1, closed at 1.111 ns at the slow corner (SS,
+0.63 V, 100 C) for the high-frequency part of the processor. Its levels are ``vred_tile_900`` and ``vred_900``.
+The modules keep their names ``vred_tile`` and ``vred``, and clocks, modes, ports and instance names stay as in
+1.1. Both levels keep the outlines, pin sides and pin positions of release 1.1, so that the grade drops into the
+same place in the chip floorplan. It is a new implementation of both levels from the sources, not an ECO. The
+800 MHz grade stays at release 1.1 and make still builds it.
+
+What stays and what changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every latency stays in clk_core cycles: the four-cycle adders, the 72-cycle lap and the 72n + 8 bound, and with
+them the throughput goals. The port budgets stay in ps, since the wires and registers outside the block do not get
+faster, and so do the uncertainties (30 ps setup, 8 ps hold), pclk at 200 MHz, scan shift at 100 MHz, the SLVT cap
+of 28% at each level, the IR-drop shares (1% in the tile, 2% at the top) and the slice target of 95% within 1 um.
+
+The grade's sources are a copy of the 1.1 sources (rtl/ with the patch of release 1.1) under build/g900/, with one
+patch of its own in grade900/ that holds the core's reset state for the APB side (below). The tile's RTL is that
+of 1.1. The testbench is that of release 1.1, unchanged, run at 1.111 ns. The layout scripts are those of 1.1:
+flow/tile_900 and flow/top_900 hold their own config.mk, which names the grade's constraints, and links to every
+other script of the 800 MHz levels, with one exception. The top's pin script of 1.1 gives each group of pins an
+edge and a span and lets the io placer assign the pins in it, and that assignment follows the netlist: the first
+900 MHz layout moved 1,228 of the 2,524 signal pins, which the drop-in forbids. The grade's top therefore places
+every signal pin at its position in the routed 1.1 top, from a table that flow/pin_table.py writes from that
+DEF (flow/top_900/pins_1.1.tsv). The tile's pins are placed one by one in 1.1 already and stay where they were.
+The constraints of both levels and modes are copies of the 800 MHz ones with
+the clk_core period at 1,111 ps, and the single-period bounds on the reset ports and the crossings at 1,111 ps.
+Make builds the grade with ``GRADE=900`` (flow/grade900.mk), in folders of its own.
+
+Timing at 1.111 ns
+~~~~~~~~~~~~~~~~~~
+
+The period is 139 ps shorter, and every setup slack on clk_core falls by that much on the same layout. From the
+routed 800 MHz sign-off, the tile's worst path (an inject input into the first adder's first stage, at +42.4 ps)
+would go to about -97 ps, flat timing from +43.1 to about -96 ps, and the top from +99.5 to about -40 ps. At
+placement the other adder stages had 175 to 200 ps and the scheduler-input path lost 36 ps between placement and
+sign-off. The misses are therefore taken from the routed figures, and the levers were prepared in this order:
+SLVT cells and upsizing on the critical cones, the tile/top budgets split again, port registers and scheduler
+cones placed closer to their pins, and only then retiming inside a unit with the same cycle counts at its ports.
+
+Synthesis and every repair of the layout work against the constraints they are given, so at 1.111 ns they size
+the cones and pick SLVT cells for the shorter period. The first layout of each level at 1.111 ns, with no other
+change, met timing at the flow's own analysis, and the first lever was enough. The figures below are the flow's
+final report and the project's flat timing on that layout (runs/grade900.rst gives the sign-off figures).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - 800 MHz, routed (1.1)
+     - 900 MHz, estimate from 1.1
+     - 900 MHz, routed
+   * - Tile setup, SS
+     - +42.4 ps
+     - -97 ps
+     - +41.3 ps
+   * - Top setup, SS
+     - +99.5 ps
+     - -40 ps
+     - +24.1 ps
+   * - Flat setup, SS
+     - +43.1 ps
+     - -96 ps
+     - +24.1 ps
+   * - Flat hold, FF
+     - +7.6 ps
+     -
+     - +6.0 ps
+   * - SLVT share, tile and top
+     - 1.7% and 2.4%
+     -
+     - 1.9% and 2.3%
+
+Sign-off's worst setup path of the tile at 1.111 ns is the one of 1.1: ``inject_ctl`` into the first adder's
+operand alignment (``u_add0.s1_small[8]``), at +46.5 ps. Its dominant stage is the 350 ps input budget, then
+about 600 ps of the exponent compare and shift select in 18 gates, a third of them SLVT. The worst paths of both
+levels are recorded in runs/grade900.rst.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+The tile keeps the period less the setup uncertainty and the budget. At 1.111 ns each inside figure falls by 139
+ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 16 16 32
+
+   * - Ports
+     - Budget
+     - Inside, 800 MHz
+     - Inside, 900 MHz
+     - Routed 900 MHz layout
+   * - ``ring_in_*``
+     - 600 ps in
+     - 620 ps
+     - 481 ps
+     - +276.5 ps in the tile alone
+   * - ``ring_out_*``
+     - 700 ps out
+     - 520 ps
+     - 381 ps
+     - +169.3 ps in the tile alone
+   * - ``inject_*``
+     - 350 ps in
+     - 870 ps
+     - 731 ps
+     - +42.2 ps in the tile alone, +241.0 ps flat
+   * - ``feed_*``
+     - 450 ps in
+     - 770 ps
+     - 631 ps
+     - +203.5 ps in the tile alone
+   * - ``feed_credit``
+     - 500 ps out
+     - 720 ps
+     - 581 ps
+     -
+   * - ``rst_core_n``
+     - 600 ps in
+     - 620 ps
+     - 481 ps
+     -
+
+The inject inputs bind, as at 800 MHz. On the routed 900 MHz top the inject register's clock arrives 472 ps after
+the clock port and its output reaches the tile's pin 130 ps later, so the top uses 130 ps of the 350 ps budget
+(78 ps at 800 MHz, with a slower register and a shorter wire). The split was derived again from these paths, and
+it stays at 350 ps. The tile meets its inject paths with 731 ps inside, and moving 220 ps from the top to the tile
+would only shift margin that flat timing already shows (+241 ps on this path). A smaller budget would also bind
+the top's inject registers to the west end, which the slice placement already fixes.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Both levels keep the 1.1 rule: LVT first, so that flops and clock buffers are LVT, with RVT and SLVT free to
+synthesis and repair. At 1.111 ns they pick SLVT for 1.9% of the tile's cells and 2.3% of the top's, against the
+cap of 28% at each level. Nothing forces SLVT onto a cone. The SLVT count of each level is an own check on the
+routed layout.
+
+Adder stages
+~~~~~~~~~~~~
+
+The four stages of both adders stay as at 800 MHz. On the routed 900 MHz tile alone their worst setup slacks are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Stage (endpoint registers)
+     - ``u_add0``
+     - ``u_add1``
+   * - 1 (``s1_*``)
+     - +42.2 ps, from ``inject_ctl``
+     - +43.5 ps, from the delay line
+   * - 2 (``s2_*``)
+     - +100.4 ps
+     - +91.8 ps
+   * - 3 (``s3_*``)
+     - +43.6 ps
+     - +41.3 ps
+   * - 4 (``out_*``)
+     - +52.9 ps
+     - +70.6 ps
+
+Stages 1 and 3 bind and stage 2 has about 50 ps more, so moving work between stages would gain at most half of
+that, and no retiming is needed.
+
+Grid and IR drop
+~~~~~~~~~~~~~~~~
+
+Power rises with the clock, from 228 mW to about 248 mW at TT for the same activity per cycle, and each SRAM draws
+4.5 mW in the drop analysis, the 4 mW of the requirements scaled to 900 MHz. The 1.1 top dropped 1.60% on VDD and
+1.48% on VSS, which scales to about 1.8% of the 2% share. The M8 and M9 straps are the top's supply pins, where the
+chip's grid lands, and stay as they are. Margin below them is in the M5 straps and the M5 to M8 via stacks, which
+stand every 0.96 um over the SRAMs since 1.1. The grids of both levels are those of 1.1, since the sign-off drop
+stays within the shares (runs/grade900.rst).
+
+Core reset state at 900 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset of 4 clk_core cycles lasts 5.0 ns at 800 MHz, one pclk period, but 4.44 ns at 900 MHz. The APB side
+learns of a core reset through a two-flop synchronizer on pclk, and a reset state shorter than a pclk period can
+fall between two pclk edges. A read of a core register set up inside such a reset is then sent to the core after
+its release and returns data without ``apb_pslverr``, which the testbench's ``reset_glimpse`` run forbids.
+
+In the grade, ``vred_apb`` holds the reset state that crosses to the APB side (``core_up``) low for 7 clk_core
+cycles after the release. The register request of a read uses the same state, so a request that reaches the core
+while it is held is answered with ``apb_pslverr``. With T the clk_core period, the held state lasts at least 2T +
+8T = 11.1 ns for the shortest core reset of 2 cycles, more than one pclk period and a synchronizer cycle (10 ns),
+so every core reset that the specification allows is seen at every phase of pclk. A read whose setup phase starts
+at the rise of ``rst_core_n`` reaches the core's capture register at most 5 ns + 5T later (a pclk cycle to the
+request, a synchronizer with a metastable cycle, and two register stages), while the held state ends no earlier
+than (3 + 7)T after the rise. This needs 7T > 5 ns + 2T, so 7 cycles at 1.111 ns. The cost is a longer error
+window after the release: the APB side sees the core out of reset at most (4 + 8)T + 3 pclk cycles = 28.3 ns
+after ``rst_core_n`` rises, so a core-register read returns data when its setup phase starts 5 pclk cycles after
+the rise, where 3 sufficed at 800 MHz.
+
+Bounds at 900 MHz
+~~~~~~~~~~~~~~~~~
+
+The interface specification gives some bounds in ns, or in both ns and cycles. Their values for the grade:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Bound
+     - 800 MHz (release 1.1)
+     - 900 MHz (release 2.0)
+   * - clk_core period
+     - 1.25 ns
+     - 1.111 ns
+   * - Power-up: both resets held together
+     - 4 pclk cycles, 20 ns, 16 clk_core cycles
+     - 4 pclk cycles, 20 ns, 18 clk_core cycles
+   * - Core reset, least length
+     - 2 clk_core cycles (2.5 ns)
+     - 2 clk_core cycles (2.22 ns)
+   * - Core reset that the APB side sees
+     - 4 clk_core cycles or more
+     - every core reset of 2 cycles or more
+   * - Core-register access after a core reset returns data
+     - setup phase 3 pclk cycles after the rise
+     - setup phase 5 pclk cycles after the rise
+   * - Fresh copy after a core reset, ports open
+     - 30 ns (4 clk_core cycles and 5 pclk cycles)
+     - 30 ns (4.44 ns and 5 pclk cycles, 29.4 ns)
+   * - CTRL write to the core's copy
+     - 10 pclk cycles (50 ns), ports one clk_core cycle later
+     - 50 ns, ports 1.111 ns later
+   * - Core's copy after an APB reset (1.1 behaviour)
+     - 13 pclk cycles (65 ns) and one clk_core cycle
+     - 65 ns and 1.111 ns
+   * - Seed port wait with a seed offered
+     - 79 cycles seen, 151 cycles bound
+     - the same in cycles (88 ns and 168 ns)
+   * - Lone ordered reduction
+     - 72n + 7 cycles (72n + 8 bound)
+     - the same in cycles
+
+Testbench
+~~~~~~~~~
+
+The grade's bench runs are those of release 1.1, the same twelve runs with nothing dropped, at ``+period_ns=1.111``.
+The locked bench's core-reset offsets are fixed in ns (up to 1.24 ns after an edge), so at 1.111 ns its latest
+falls land after the next edge, and it reaches no fall within 0.36 ns of an edge. The bench of tests/resets adds
+checks of its own at fractions of the period, a sweep of core resets over the phases of pclk, and the two checks
+of ``ENABLE`` that the 1.1 bench lacked. ``make bench-resets`` runs each test at 1.25 and at 1.111 ns on the
+grade's RTL (tests/resets/README.rst gives each check and the wrong RTL that each was seen to fail on):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Test
+     - Checks
+   * - ``reset_sweep``
+     - A core reset of 4 cycles (and, in a second run, of 2 cycles) at 32 phases across a pclk period, with a
+       RESULTS read set up on the first pclk edge after the fall. A read set up before the rise must end with
+       ``apb_pslverr`` and data 0, and a read 5 pclk cycles after the rise returns data.
+   * - ``reset_fraction``
+     - Core resets falling at 0.05, 0.25, 0.5, 0.75, 0.9 and 0.99 of the period after an edge with a beat and a
+       result offered and 40 reductions in flight: the outputs clear on E + 2, items transferred on E to E + 2 are
+       dropped, and the block works again after the release.
+   * - ``enable_hold``
+     - ``rst_apb_n`` held low for 4 and 10 pclk cycles with ``ENABLE`` set and traffic: the ports stay open while
+       it is low, and close within 65 ns and one clk_core cycle after the rise.
+   * - ``enable_first``
+     - A write of ``ENABLE`` = 1 set up on the first to fifth pclk edge after an APB reset: it completes, CTRL
+       reads 1, and the ports open within the CTRL bound.
+
+On the 1.1 RTL at 1.111 ns, ``reset_sweep`` fails at 3 of the 32 phases (the reset falling 2.11 to 2.42 ns after a
+pclk edge, where a read set up inside the reset returned data without an error), while the locked bench's
+``reset_glimpse`` passes there, since its four phases never reach that case. The sweep stretches one pclk low
+phase before each reset, because at both periods the clocks are nearly commensurate (4 and 4.5 clk_core cycles a
+pclk cycle) and moving the fall against pclk alone would leave the synchronized reset in the same place.
+
+Sign-off of the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+Each level has its own configuration with its locked limits: signoff/vred_tile_900.toml and signoff/vred_900.toml.
+Their ``[frozen]`` tables start from the routed DEF of the same level of release 1.1, rebuilt by make from the 1.1
+sources, and keep ports, pins, pin order and outline, so that sign-off judges the drop-in. The tile's port budgets
+are those above. ``make signoff`` builds releases 1.0 and 1.1 first and compares their routed netlists with the
+released ones, then builds both levels of the grade from the sources to GDS with views and pictures, and signs off
+``vred_tile_900`` and then ``vred_900`` with the own checks on the grade's layout. ``make signoff-1.1`` keeps the
+800 MHz sign-off.
