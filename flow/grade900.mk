@@ -62,14 +62,16 @@ views-900: final-900
 picture-900: final-900
 	$(MAKE) GRADE=900 picture-tile picture-top
 
-# the own checks on the grade's layout: the power-up reset of 20 ns is 18 cycles at 1.111 ns
+# the own checks on the grade's layout, and the reset bench on its RTL, which sign-off's
+# equivalence checks tie to the routed netlists: the power-up reset of 20 ns is 18 cycles
+# at 1.111 ns
 G900_CHECKS := build/checks/900
 G900_CHECK_VARIABLES := GRADE=900 CHECKS=$(G900_CHECKS) CHECK_DESIGN=designs/vred_900.json \
   CHECK_CORE_RESET_CYCLES=18 CHECK_PERIOD_NS=1.111
 
 .PHONY: checks-900
 checks-900:
-	$(MAKE) -k checks-tile checks-top checks-selftest $(G900_CHECK_VARIABLES)
+	$(MAKE) -k checks-tile checks-top checks-selftest bench-resets $(G900_CHECK_VARIABLES)
 
 # The routed netlists of releases 1.0 and 1.1, rebuilt from their own sources, against
 # the SHA-256 of the released ones (runs/releases.sha256, taken from the release runs).
