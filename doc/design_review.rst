@@ -215,7 +215,7 @@ a directed test on the design as it stood before any change.
        up inside it can be sampled by neither pclk edge and is served after the release with data and no
        ``apb_pslverr``, which ``reset_glimpse`` forbids.
      - high
-     - The grade holds the core's reset state for the APB side 7 clk_core cycles after the release, at least
+     - The grade holds the core's reset state for the APB side 9 clk_core cycles after the release, at least
        one pclk period and a synchronizer cycle for the shortest reset. The bounds given in ns and cycles are
        restated for 1.111 ns in the plan.
      - ``test=reset_core,reset_edge,reset_glimpse`` at 1.111 ns, which passes on the grade's RTL and also on the
@@ -240,6 +240,87 @@ a directed test on the design as it stood before any change.
      - low
      - The grade's limits charge 4.5 mW per SRAM.
      - sign-off's IR check of ``vred_900``
+   * - G6
+     - The section of the plan on the 900 MHz grade was then reviewed by a reviewer who saw only the requirements
+       and the plan. The reset checks of the grade ran only under ``make bench-resets``, outside ``make signoff``,
+       so a grade built without its reset patch could still be signed off: the locked ``reset_glimpse`` passes on
+       the 1.1 RTL at 1.111 ns.
+     - medium
+     - The reset bench is an own check of ``make signoff`` for the grade. It runs on the grade's RTL, which
+       sign-off's equivalence and RTL checks tie to the routed netlists.
+     - ``make checks-900`` (``bench-resets`` at 1.25 and 1.111 ns)
+   * - G7
+     - The first count of the held reset state was one cycle short. With the state held 7 cycles, a read set up
+       as ``rst_core_n`` rises reaches the core 10.56 ns after the rise (5 ns + 5T), while the state ends 9T =
+       10.0 ns after it in the fastest case, and a 2-cycle reset whose first synchronizer flop goes metastable is
+       held only 8T = 8.9 ns, less than a pclk period and a synchronizer cycle. The testbench, with no
+       metastability, cannot tell 7 held cycles from 9.
+     - medium
+     - The state is held 9 cycles: at least 10T = 11.1 ns, and 11T = 12.2 ns after the rise. The plan gives the
+       three cases, and notes that the length rests on reasoning.
+     - the plan's derivation (section The 900 MHz grade); ``reset_sweep`` with resets of 4 and 2 cycles shows the
+       best case only, and no metastable model of the synchronizer was built
+   * - G8
+     - The section gave no slack for the top's ports at 900 MHz and did not say what the budgets count from. Read
+       from the clock port, the pass-through output would keep 59 ps of its 550 ps budget.
+     - medium
+     - The budgets count from the mean clock arrival at the registers, as at 800 MHz (section Tile port budgets
+       and the interface specification). Sign-off's slack check judges every port against its budget, and the
+       record of the grade gives the worst path of each port group.
+     - sign-off's slack and port-skew checks of ``vred_900`` (runs/grade900.rst)
+   * - G9
+     - The release identity was unclear: the grade is release 2.0, yet ID reads 0x5652_0101 and the bench runs
+       unchanged while two bounds change (5 in place of 3 pclk cycles, 18 in place of 16 clk_core cycles).
+     - medium
+     - The grade is release 2.0 with the function and registers of 1.1, so ID stays 0x5652_0101 and the chip tells
+       the grades apart by the part that it places. The interface specification gives the 2.0 bounds. The locked
+       bench checks neither changed bound, and passes; the reset bench checks the 5-cycle read, and the four-state
+       check holds both resets for 18 clk_core cycles.
+     - ``test=apb,version,scan_run`` at 1.111 ns; ``reset_sweep``; ``make checks-900`` (reset)
+   * - G10
+     - The section said that the held state answers a read. A write of ERR set up just after the fall of a short
+       reset reaches the core inside the held window, and the text did not say what it does.
+     - low
+     - The RTL answers every register request from the held state, so such a write ends with ``apb_pslverr`` and
+       clears nothing. The text now says so.
+     - reasoning on the RTL; no write is swept in ``reset_sweep``, which is an open weakness
+   * - G11
+     - The power estimate of about 248 mW kept the SRAMs at 4 mW while the drop analysis charges 4.5 mW, and
+       was not marked as an estimate.
+     - low
+     - The record gives sign-off's power of ``vred_900`` at TT on the ``workload`` run, with each SRAM charged as
+       the limits say, as an estimate on the typical-only SRAM view.
+     - sign-off's power and IR checks of ``vred_900``
+   * - G12
+     - The tile's IR drop at 900 MHz was not derived, so the sum of the levels' drops against 3% was not shown.
+     - low
+     - The record gives the tile's drop at 900 MHz beside the top's.
+     - sign-off's IR checks of ``vred_tile_900`` and ``vred_900``
+   * - G13
+     - The section read as if every constraint of both modes took 1,111 ps, the APB reset's bound and the shift
+       budgets included.
+     - low
+     - The text names the functional constraints only; ``rst_apb_n`` keeps one pclk period and the shift mode its
+       10 ns clocks.
+     - sign-off's sdc and clocks checks in both modes
+   * - G14
+     - The section said that the slice placement fixes the top's inject registers, which are not among the
+       top's slices.
+     - low
+     - The sentence is dropped.
+     - none needed
+   * - G15
+     - Paths through the SRAMs rest on their typical-only view, and the section did not mark them.
+     - low
+     - Sign-off marks them as estimates, and the record carries that note.
+     - sign-off's slack check of ``vred_900``
+   * - G16
+     - The section did not say what CI runs for the grade.
+     - low
+     - CI runs the grade's design and bench checks at both levels, the top's mutants and coverage (its RTL
+       differs from 1.1's), the reset bench, and the layout of both levels with their placement checks and early
+       sign-off checks.
+     - ``make ci``
 
 A case of a tree reduction of 4,097 beats, whose last beat with ``op_last`` is dropped, was found not to hold: the
 intake closes the reduction at its 4,096th beat, so a later tree reduction on another tag starts and returns

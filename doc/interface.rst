@@ -15,7 +15,7 @@ the core's copy follows within the CTRL bound, so the operand and seed ports acc
 releases, the row gives both, marked 1.0 and 1.1; every other row applies to both.
 
 Release 2.0 is the 900 MHz grade of release 1.1: the same function, ports and registers, with clk_core at 1.111
-ns. Its pins and outline are those of 1.1. It holds the core's reset state for the APB side 7 clk_core cycles
+ns. Its pins and outline are those of 1.1. It holds the core's reset state for the APB side 9 clk_core cycles
 after the release, so that the APB side sees every core reset of 2 cycles or more. Where a bound differs at 900
 MHz, the row gives the 2.0 value beside the other.
 

@@ -1452,8 +1452,9 @@ edge and a span and lets the io placer assign the pins in it, and that assignmen
 900 MHz layout moved 1,228 of the 2,524 signal pins, which the drop-in forbids. The grade's top therefore places
 every signal pin at its position in the routed 1.1 top, from a table that flow/pin_table.py writes from that
 DEF (flow/top_900/pins_1.1.tsv). The tile's pins are placed one by one in 1.1 already and stay where they were.
-The constraints of both levels and modes are copies of the 800 MHz ones with
-the clk_core period at 1,111 ps, and the single-period bounds on the reset ports and the crossings at 1,111 ps.
+The functional constraints of both levels are copies of the 800 MHz ones with
+the clk_core period at 1,111 ps, and the one-period bounds on ``rst_core_n`` and on the crossings at 1,111 ps.
+``rst_apb_n`` keeps its bound of one pclk period (5 ns), and the shift mode keeps its 10 ns clocks and budgets.
 Make builds the grade with ``GRADE=900`` (flow/grade900.mk), in folders of its own.
 
 Timing at 1.111 ns
@@ -1556,8 +1557,7 @@ The inject inputs bind, as at 800 MHz. On the routed 900 MHz top the inject regi
 the clock port and its output reaches the tile's pin 130 ps later, so the top uses 130 ps of the 350 ps budget
 (78 ps at 800 MHz, with a slower register and a shorter wire). The split was derived again from these paths, and
 it stays at 350 ps. The tile meets its inject paths with 731 ps inside, and moving 220 ps from the top to the tile
-would only shift margin that flat timing already shows (+241 ps on this path). A smaller budget would also bind
-the top's inject registers to the west end, which the slice placement already fixes.
+would only shift margin that flat timing already shows (+241 ps on this path).
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
@@ -1613,17 +1613,26 @@ learns of a core reset through a two-flop synchronizer on pclk, and a reset stat
 fall between two pclk edges. A read of a core register set up inside such a reset is then sent to the core after
 its release and returns data without ``apb_pslverr``, which the testbench's ``reset_glimpse`` run forbids.
 
-In the grade, ``vred_apb`` holds the reset state that crosses to the APB side (``core_up``) low for 7 clk_core
-cycles after the release. The register request of a read uses the same state, so a request that reaches the core
-while it is held is answered with ``apb_pslverr``. With T the clk_core period, the held state lasts at least 2T +
-8T = 11.1 ns for the shortest core reset of 2 cycles, more than one pclk period and a synchronizer cycle (10 ns),
-so every core reset that the specification allows is seen at every phase of pclk. A read whose setup phase starts
-at the rise of ``rst_core_n`` reaches the core's capture register at most 5 ns + 5T later (a pclk cycle to the
-request, a synchronizer with a metastable cycle, and two register stages), while the held state ends no earlier
-than (3 + 7)T after the rise. This needs 7T > 5 ns + 2T, so 7 cycles at 1.111 ns. The cost is a longer error
-window after the release: the APB side sees the core out of reset at most (4 + 8)T + 3 pclk cycles = 28.3 ns
-after ``rst_core_n`` rises, so a core-register read returns data when its setup phase starts 5 pclk cycles after
-the rise, where 3 sufficed at 800 MHz.
+In the grade, ``vred_apb`` holds the reset state that crosses to the APB side (``core_up``) low for 9 clk_core
+cycles after the core's release. Every register request, read or write, that reaches the core while the state is
+held is answered with ``apb_pslverr``, and a write then has no effect. The length follows from three cases, with T
+the clk_core period and R the first edge on which the core's synchronized reset is high:
+
+- Visibility. A core reset of the least length (2 cycles) holds the synchronized reset low for 2 cycles, or 1 if
+  its first flop goes metastable, and ``core_up`` is low for that and the 9 held cycles, at least 10T = 11.1 ns.
+  That is more than one pclk period and a synchronizer cycle (10 ns), so the APB side sees every core reset that
+  the specification allows, at every phase of pclk.
+- A read set up as ``rst_core_n`` rises. Its request is registered on the next pclk edge (5 ns) and reaches the
+  core's capture register at most 5T later (a synchronizer with a metastable cycle, and two register stages),
+  10.56 ns after the rise. R comes at least 2T after the rise, so the held state lasts at least 11T = 12.2 ns
+  after it, and the read ends with ``apb_pslverr``. Seven held cycles (9T = 10.0 ns) would not be enough.
+- A read after the release. R comes at most 4T after the rise, the held state ends by 13T = 14.4 ns, and the APB
+  side's synchronizer sees it at most 15 ns later (an edge, a metastable cycle and the second flop), by 29.4 ns.
+  A core-register read decides at the edge that ends its setup phase, so a read whose setup phase starts 5 pclk
+  cycles (25 ns) after the rise, and decides at 30 ns, returns data. At 800 MHz 3 cycles sufficed.
+
+The testbench has no metastability, so its reset runs see the best case of each edge and cannot tell 9 held cycles
+from 7. The length rests on the reasoning above.
 
 Bounds at 900 MHz
 ~~~~~~~~~~~~~~~~~
@@ -1648,7 +1657,7 @@ The interface specification gives some bounds in ns, or in both ns and cycles. T
      - 2 clk_core cycles (2.22 ns)
    * - Core reset that the APB side sees
      - 4 clk_core cycles or more
-     - every core reset of 2 cycles or more
+     - every core reset of 2 cycles or more (held 9 cycles after the release)
    * - Core-register access after a core reset returns data
      - setup phase 3 pclk cycles after the rise
      - setup phase 5 pclk cycles after the rise

@@ -4,7 +4,8 @@
 Sign-off cuts the die into the fewest columns and rows of at most 10 um and checks a
 draw of them in each run. Each run named here leaves its clips (window*.gds) in its
 drc folder; a folder whose run has not finished still shows its draw, which is how a
-seed is judged before its deck runs.
+seed is judged before its deck runs. A run may also be named by a list of its windows
+that --save wrote, so that its folder need not be kept.
 """
 
 import argparse
@@ -42,6 +43,7 @@ def main():
     parser.add_argument("--probe", nargs="*", default=[], help="drc folders of draws to judge against the runs")
     parser.add_argument("--list", action="store_true", help="list the windows that no run drew")
     parser.add_argument("--lef", nargs="*", default=[], help="LEFs of the macros, to tell windows inside them")
+    parser.add_argument("--save", default=None, help="write the windows of the single --drc folder to this list")
     args = parser.parse_args()
 
     with open(args.def_file) as handle:
@@ -56,14 +58,29 @@ def main():
     total = columns * rows
     print(f"die: {columns} x {rows} = {total} windows of {size[0] / units:.3f} x {size[1] / units:.3f} um")
 
+    def draw(folder):
+        if os.path.isfile(folder):
+            with open(folder) as handle:
+                return {tuple(int(v) for v in line.split()[1].split(",")) for line in handle if line.startswith("window ")}
+        return set(drawn_windows([folder], size, units))
+
+    if args.save:
+        if len(args.drc) != 1:
+            sys.exit("error: --save takes one --drc folder")
+        drawn = draw(args.drc[0])
+        with open(args.save, "w") as handle:
+            handle.write(f"# windows drawn by {args.drc[0]}, written by flow/drc_coverage.py\n")
+            for i, j in sorted(drawn):
+                handle.write(f"window {i},{j}\n")
+
     covered = set()
     for folder in args.drc:
-        drawn = set(drawn_windows([folder], size, units))
+        drawn = draw(folder)
         new = drawn - covered
         covered |= drawn
         print(f"{folder}: {len(drawn)} windows, {len(new)} new, {len(covered)} of {total} in all")
     for folder in args.probe:
-        drawn = set(drawn_windows([folder], size, units))
+        drawn = draw(folder)
         print(f"probe {folder}: {len(drawn)} windows, {len(drawn - covered)} not yet drawn")
     missing = sorted((i, j) for i in range(columns) for j in range(rows) if (i, j) not in covered)
     print(f"drawn: {len(covered)} of {total}, not drawn: {len(missing)}")
