@@ -1470,8 +1470,8 @@ cones placed closer to their pins, and only then retiming inside a unit with the
 
 Synthesis and every repair of the layout work against the constraints they are given, so at 1.111 ns they size
 the cones and pick SLVT cells for the shorter period. The first layout of each level at 1.111 ns, with no other
-change, met timing at the flow's own analysis, and the first lever was enough. The figures below are the flow's
-final report and the project's flat timing on that layout (runs/grade900.rst gives the sign-off figures).
+change, met timing at the flow's own analysis, and the first lever was enough. The figures below are sign-off's
+and the project's flat timing on the released layout (runs/grade900.rst gives the runs).
 
 .. list-table::
    :header-rows: 1
@@ -1484,27 +1484,27 @@ final report and the project's flat timing on that layout (runs/grade900.rst giv
    * - Tile setup, SS
      - +42.4 ps
      - -97 ps
-     - +41.3 ps
+     - +46.5 ps
    * - Top setup, SS
      - +99.5 ps
      - -40 ps
-     - +24.1 ps
+     - +65.4 ps
    * - Flat setup, SS
      - +43.1 ps
      - -96 ps
-     - +24.1 ps
+     - +41.3 ps
    * - Flat hold, FF
      - +7.6 ps
      -
-     - +6.0 ps
+     - +7.5 ps
    * - SLVT share, tile and top
      - 1.7% and 2.4%
      -
-     - 1.9% and 2.3%
+     - 1.9% and 1.0%
 
 Sign-off's worst setup path of the tile at 1.111 ns is the one of 1.1: ``inject_ctl`` into the first adder's
 operand alignment (``u_add0.s1_small[8]``), at +46.5 ps. Its dominant stage is the 350 ps input budget, then
-about 600 ps of the exponent compare and shift select in 18 gates, a third of them SLVT. The worst paths of both
+about 630 ps of the exponent compare and shift select in 21 gates, 17 of them SLVT. The worst paths of both
 levels are recorded in runs/grade900.rst.
 
 Partition budgets
@@ -1536,7 +1536,7 @@ ps:
      - 350 ps in
      - 870 ps
      - 731 ps
-     - +42.2 ps in the tile alone, +241.0 ps flat
+     - +42.2 ps in the tile alone, +244.6 ps flat
    * - ``feed_*``
      - 450 ps in
      - 770 ps
@@ -1553,17 +1553,17 @@ ps:
      - 481 ps
      -
 
-The inject inputs bind, as at 800 MHz. On the routed 900 MHz top the inject register's clock arrives 472 ps after
-the clock port and its output reaches the tile's pin 130 ps later, so the top uses 130 ps of the 350 ps budget
-(78 ps at 800 MHz, with a slower register and a shorter wire). The split was derived again from these paths, and
-it stays at 350 ps. The tile meets its inject paths with 731 ps inside, and moving 220 ps from the top to the tile
-would only shift margin that flat timing already shows (+241 ps on this path).
+The inject inputs bind, as at 800 MHz. On the routed 900 MHz top the inject register's clock arrives 464 ps after
+the clock port and its output reaches the tile's pin 138 ps later, so the top uses about 140 ps of the 350 ps
+budget (78 ps at 800 MHz). The split was derived again from these paths, and it stays at 350 ps. The tile meets
+its inject paths with 731 ps inside, and moving the top's spare 210 ps to the tile would only shift margin that
+flat timing already shows (+244.6 ps on this path).
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
 
 Both levels keep the 1.1 rule: LVT first, so that flops and clock buffers are LVT, with RVT and SLVT free to
-synthesis and repair. At 1.111 ns they pick SLVT for 1.9% of the tile's cells and 2.3% of the top's, against the
+synthesis and repair. At 1.111 ns they pick SLVT for 1.9% of the tile's cells and 1.0% of the top's, against the
 cap of 28% at each level. Nothing forces SLVT onto a cone. The SLVT count of each level is an own check on the
 routed layout.
 

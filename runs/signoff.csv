@@ -17,6 +17,24 @@ vred,setup_slack_ns,0.099482
 vred,synth_cells,89517
 vred,timed_endpoints,121329
 vred,wire_length_um,1.35985e+06
+vred_900,bench_cycles,6685
+vred_900,bench_lone_cycles_per_beat,72
+vred_900,bench_lone_latency_excess_cycles,7
+vred_900,bench_ordered_beats_per_cycle,1
+vred_900,bench_tree_beats_per_cycle,0.5
+vred_900,cell_area_um2,18573.4
+vred_900,core_area_um2,66982.4
+vred_900,die_area_um2,69372.6
+vred_900,excepted_endpoints,6718
+vred_900,exceptions,22
+vred_900,hold_slack_ns,0.009531
+vred_900,max_delays_ns,16.111
+vred_900,period_ns,1.111
+vred_900,power_mw,257.184
+vred_900,setup_slack_ns,0.065366
+vred_900,synth_cells,89777
+vred_900,timed_endpoints,121350
+vred_900,wire_length_um,1.35659e+06
 vred_eco,bench_cycles,6611
 vred_eco,bench_lone_cycles_per_beat,72
 vred_eco,bench_lone_latency_excess_cycles,7
@@ -52,3 +70,20 @@ vred_tile,setup_slack_ns,0.042444
 vred_tile,synth_cells,10182
 vred_tile,timed_endpoints,12700
 vred_tile,wire_length_um,72903
+vred_tile_900,bench_cycles,6685
+vred_tile_900,bench_lone_cycles_per_beat,72
+vred_tile_900,bench_lone_latency_excess_cycles,7
+vred_tile_900,bench_ordered_beats_per_cycle,1
+vred_tile_900,bench_tree_beats_per_cycle,0.5
+vred_tile_900,cell_area_um2,2053.21
+vred_tile_900,core_area_um2,3153.95
+vred_tile_900,die_area_um2,3401.22
+vred_tile_900,excepted_endpoints,0
+vred_tile_900,exceptions,2
+vred_tile_900,hold_slack_ns,0.01126
+vred_tile_900,period_ns,1.111
+vred_tile_900,power_mw,5.02774
+vred_tile_900,setup_slack_ns,0.046521
+vred_tile_900,synth_cells,10046
+vred_tile_900,timed_endpoints,12700
+vred_tile_900,wire_length_um,73181.5
