@@ -410,6 +410,46 @@ where the run was routed). Overflow is the global router's total. Cells exclude 
      - 0 (145 of 722 windows, 290 more with --seed 4 and 5)
      - 89,750 cells synthesized, 370.22 x 187.38 um
      - release, eco
+   * - 900 MHz tile T1 (b23a82e)
+     - tile
+     - GDS, whole run, record
+     - +46.5 ps
+     - 0
+     - +11.3 ps
+     - 0
+     - 0 (36 of 36 windows)
+     - 10,046 cells, 58.32 x 58.32 um
+     - grade900
+   * - 900 MHz top A2, grade patch of 7 cycles (b23a82e)
+     - top
+     - GDS, whole run
+     - +24.1 ps (flow)
+     - 0
+     - +5.9 ps (flow)
+     - 0
+     - not reached
+     - frozen failed: 1,228 pins moved
+     - grade900
+   * - 900 MHz top A3, pins of 1.1 (9484c1f)
+     - top
+     - GDS, frozen and slack
+     - +7.4 ps (flow)
+     - 0
+     - +7.7 ps (flow)
+     - 0
+     - not run
+     - frozen passed
+     - grade900
+   * - 900 MHz top A4, held 9 cycles (aadf04e)
+     - top
+     - GDS, whole run, record
+     - +65.4 ps
+     - 0
+     - +9.5 ps
+     - 0
+     - 0 (145 of 722 windows)
+     - 89,777 cells synthesized, 370.22 x 187.38 um; levels failed (tile run older than the patch)
+     - grade900
 
 Testbench and mutant runs are recorded in bench_and_mutants and seed_bound, and the first synthesis counts in
-first_synthesis. The 1.1 testbench is recorded in eco_bench.
+first_synthesis. The 1.1 testbench is recorded in eco_bench, and the runs of the 900 MHz grade in grade900.
