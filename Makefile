@@ -175,7 +175,7 @@ slices-tile:
 
 .PHONY: early-tile
 early-tile: $(TILE)/place.done
-	signoff run $(TILE_CONFIG) --early $(TILE)/place.def
+	signoff run $(TILE_CONFIG) --early $(TILE)/place.def --out build/signoff/$(notdir $(basename $(TILE_CONFIG))).early
 
 # pictures of the placed and the routed tile
 .PHONY: picture-tile

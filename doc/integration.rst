@@ -528,6 +528,45 @@ run, the 1.1 timing models differ on 56 of 2,524 pins at each corner, all on pcl
 ``rst_apb_n``, ``scan_en`` and ``scan_out[39]``. The largest change at SS is 69.9 ps, in the setup arc of
 ``apb_pwdata[0]``, whose path now runs through the new gates. No arc of a clk_core port changed.
 
+Release 2.0 is the 900 MHz grade, a new layout of both levels in the outline and pins of 1.1. ``make views-900``
+writes its views into build/views_900/vred_tile/ and build/views_900/vred/, with the same files and names as
+above, and their manifests name the commit that they were built from (COMMIT20 for the release). Its sign-off
+checks the pins, their order and the outline of both levels against the routed 1.1 layouts, so the LEF pins and
+the floorplan placement are those of 1.1. For the chip it differs from 1.1 in these respects (figures of the 2.0
+record run, runs/grade900.rst):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - 1.1
+     - 2.0
+   * - clk_core period in the timing views and constraints
+     - 1.25 ns
+     - 1.111 ns; port budgets unchanged in ps
+   * - Mean clock latency at the top's registers, SS
+     - 476 ps
+     - 438 ps
+   * - Port registers' spread from the mean, SS (sign-off's bound)
+     - 54.4 ps (62.5 ps)
+     - 39.2 ps (55.6 ps)
+   * - Clock to output at SS, 20 ps clock slew and 5 fF: ``op_ready``, ``res_valid``, ``ld_out_valid``
+     - 741.7, 665.9 and 753.4 ps
+     - 718.8, 669.5 and 701.6 ps
+   * - Power at TT on the ``workload`` run (estimate)
+     - 228.1 mW, SRAMs with 4 mW added
+     - 257.2 mW, SRAMs with 4.5 mW added
+   * - Static IR drop inside the block, VDD and VSS
+     - 1.60% and 1.48%
+     - 1.81% and 1.66%
+   * - Core-register read after a core reset returns data
+     - setup phase 3 pclk cycles after the rise
+     - setup phase 5 pclk cycles after the rise
+
+The tile's clock latency rises from 187 to 192 ps at SS. Every pin of both levels keeps its layer and position,
+and the M8 and M9 supply straps of the top are unchanged.
+
 Setup is signed off at the slow corner and hold at the fast corner. The tile's abstract and its three timing
 models were written and read by the top's own flow and sign-off runs. The clean rebuild and the release run wrote the
 top's views, and their checks passed; no run on record has read them into a chip-level flow.

@@ -114,7 +114,7 @@ slices-top:
 
 .PHONY: early-top
 early-top: $(TOP)/place.done
-	signoff run $(TOP_CONFIG) --early $(TOP)/place.def
+	signoff run $(TOP_CONFIG) --early $(TOP)/place.def --out build/signoff/$(notdir $(basename $(TOP_CONFIG))).early
 
 # hold buffers of the routed top, grouped by the paths they pad, at one corner
 HOLD_CORNER ?= fast
