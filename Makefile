@@ -208,7 +208,7 @@ CI_LAYOUT_THREADS ?= 6
 .PHONY: ci ci-tile ci-top ci-layout
 ci: check-tools
 	$(MAKE) -j 3 --output-sync=target ci-tile ci-top ci-layout
-	$(MAKE) checks-selftest
+	$(MAKE) checks-selftest $(G900_CHECK_VARIABLES)
 
 ci-tile:
 	signoff run signoff/vred_tile.toml --only lock,design,bench -j $(CI_TILE_JOBS) --out build/signoff/vred_tile.bench
