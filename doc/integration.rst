@@ -530,10 +530,10 @@ run, the 1.1 timing models differ on 56 of 2,524 pins at each corner, all on pcl
 
 Release 2.0 is the 900 MHz grade, a new layout of both levels in the outline and pins of 1.1. ``make views-900``
 writes its views into build/views_900/vred_tile/ and build/views_900/vred/, with the same files and names as
-above, and their manifests name the commit that they were built from (COMMIT20 for the release). Its sign-off
+above, and their manifests name the commit that they were built from (6585769 for the release run). Its sign-off
 checks the pins, their order and the outline of both levels against the routed 1.1 layouts, so the LEF pins and
 the floorplan placement are those of 1.1. For the chip it differs from 1.1 in these respects (figures of the 2.0
-record run, runs/grade900.rst):
+release run, runs/grade900.rst):
 
 .. list-table::
    :header-rows: 1

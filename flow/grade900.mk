@@ -81,3 +81,11 @@ releases:
 	$(MAKE) final-top
 	$(MAKE) eco-final
 	sha256sum -c runs/releases.sha256
+
+# DRC windows of the grade's top that sign-off's runs checked: the lists in runs/drc900/,
+# each written from a run's clips by flow/drc_coverage.py --save, and the windows left
+.PHONY: drc-coverage-900
+drc-coverage-900:
+	$(or $(PYTHON_EXE),python3) flow/drc_coverage.py --def build/vred_900/final.def --list \
+	  --lef build/vred_tile_900/views/vred_tile.lef $(ASAP7)/lef/fakeregfile_128x64.lef \
+	  --drc $(sort $(wildcard runs/drc900/run_*.txt))

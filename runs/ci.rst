@@ -42,3 +42,18 @@ Release 1.1 adds the ECO configuration's lock, design and bench checks on the pa
 then ``signoff run signoff/vred_eco.toml --only lock,design,bench``) at the end of the tile's stream, which
 finishes well before the top's. A clean clone of d102aa7 with an empty home folder passed in 15.7 minutes (941 s),
 beside the constraint audit of a whole sign-off run on two other cores; the ECO's bench passed 16 of 16 there.
+
+Release 2.0 points the streams at the 900 MHz grade. The tile's stream adds the grade tile's lock, design and
+bench checks; the top's runs the 900 MHz top's design and bench checks, mutants and coverage in place of the 1.0
+top's (its RTL differs from 1.1's), and keeps the 1.0 top's design and bench checks; the layout stream runs the
+reset bench (``make bench-resets``), both levels of the grade to GDS with their placement checks, the tile's
+equivalence proof and both early sign-off checks. The self-test of the own checks follows on the grade's layout.
+
+The first clean clone of the new streams (4742c0d) passed every stream and then failed in 990 s::
+
+    make[1]: *** No rule to make target 'build/vred_tile/final.def', needed by 'checks-selftest'.  Stop.
+
+The self-test still read the 800 MHz tile, which the layout stream no longer builds. It now runs on the grade's
+layout (dbd7aa2), and a clean clone of dbd7aa2 with an empty home folder passed in 17.1 minutes (1,028 s), beside
+the constraint audit of the 2.0 release run and a DRC draw on ten other cores. The top's mutant draw took 594 s
+at 5 jobs.

@@ -1,6 +1,40 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0, the 900 MHz grade, is commit 6585769, the commit that holds the record of its sign-off figures. Its
+RTL is that of release 1.1 with the patch in grade900/, and both of its levels are new layouts at 1.111 ns in the
+outlines and pins of 1.1 (grade900).
+
+Release run
+~~~~~~~~~~~
+
+A clean clone of 6585769, with build/ linked to an empty folder, ran ``make signoff SIGNOFF_FLAGS=--release``: the
+routed levels of releases 1.0 and 1.1 rebuilt from their own sources and compared with the released netlists, both
+levels of the grade from the sources to GDS with views and pictures, the tile's whole sign-off, and the top's
+beside the own checks on the grade's layout and the reset bench. It ended with status 0 after 93 minutes (5,604 s)
+on 11 jobs::
+
+    build/vred_tile/final.v: OK
+    build/vred/final.v: OK
+    build/eco/final.v: OK
+    SIGNOFF PASS vred_tile_900: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vred_900: 31 passed; not applicable: antenna, rebuilt, faults
+    checks-tile passed
+    checks-top passed
+    checks-selftest passed
+
+The release bars held at both levels, nothing was open, and the record check found every figure within its
+bound of the committed record (19 of 19 at the tile, 20 of 20 at the top). The top's levels check passed on the
+tile's run of the same sources. The three SHA-256 checks are those of runs/releases.sha256: the routed netlists
+of the 1.0 tile, the 1.0 top and the 1.1 ECO top came out byte-identical to the released ones. The grade's routed
+netlists and DEFs are identical to those of the record run (final.v of the top 0908c6c7..., of the tile
+d0746624...; the top's DEF 20b5a3d0...), and its GDS differs from the record run's only in the date fields of its
+records. The reset bench passed its 10 runs. The figures are in grade900, section Sign-off records, and did not
+move from the record run.
+
 Release 1.1
 -----------
 
