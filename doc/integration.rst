@@ -281,7 +281,8 @@ With ``scan_mode`` at 1 both resets come straight from their ports.
    * - State
      - Every reduction, buffered beat, seed and result is dropped and every tag is idle. ERR, ERR_TAG and the
        counters return to 0.
-     - CTRL returns to 0x0000_0001 on E + 3. An access in progress is abandoned unless it completes by E + 2.
+     - CTRL returns to its reset value, 0x0000_0000, on E + 3. An access in progress is abandoned unless it
+       completes by E + 2.
      - All of it. The core takes the reset value of CTRL.
    * - Other domain
      - The APB side keeps running. ID and CTRL stay accessible, and a core register access ends with

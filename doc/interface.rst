@@ -385,9 +385,9 @@ live on the clk_core side and are reached through a request and acknowledge hand
      - 1.1: 0x0000_0000
 
        1.0: 0x0000_0001
-     - Bit 0 ``ENABLE``: 1 lets the operand and seed ports accept. Every write is copied to the core. Reads
-       return the APB-side value. In 1.1 the reset value is also copied to the core (see the configuration
-       after each reset).
+     - Bit 0 ``ENABLE``: 1 lets the operand and seed ports accept. Bits 31:1 read 0, and writes to them are
+       ignored. Every write is copied to the core. Reads return the APB-side value. In 1.1 the reset value is
+       also copied to the core (see the configuration after each reset).
    * - 0x008
      - ERR
      - RW1C
@@ -423,6 +423,10 @@ live on the clk_core side and are reached through a request and acknowledge hand
 Writes to ID and to the read-only core registers are ignored without an error. The reset values of ID and CTRL apply
 after ``rst_apb_n``, and those of the core registers after ``rst_core_n``.
 
+A transfer is counted, and a misuse is set in ERR and ERR_TAG, by the third clk_core edge after its transfer. A
+seed misuse waits while beat misuses are recorded in consecutive cycles. A read returns the core registers as they
+stood on one clk_core edge between the start of its setup phase and its completion.
+
 Access times
 ~~~~~~~~~~~~
 
@@ -453,10 +457,12 @@ row says otherwise. The bounds include one extra cycle at each synchronizer for 
        hold (4.44 ns and 5 pclk cycles).
    * - Core's copy after an APB reset (1.1 only)
      - The CTRL bound, counted from the edge on which the APB side leaves reset: the core holds ``ENABLE`` = 0
-       at most 13 pclk cycles (65 ns) after ``rst_apb_n`` rises (3 cycles to leave reset and 10), and
-       ``op_ready`` and ``seed_ready`` are 0 from one clk_core cycle later until ``ENABLE`` is written 1. While
-       ``rst_apb_n`` is low the core's copy keeps its value. After both resets the core's copy is 0 from the
-       core's release, since the fresh copy carries the APB side's reset value.
+       at most 13 pclk cycles after the first pclk edge that samples ``rst_apb_n`` high (3 to leave reset and
+       the CTRL bound of 10), and ``op_ready`` and ``seed_ready`` are 0 from one clk_core cycle later until
+       ``ENABLE`` is written 1. While ``rst_apb_n`` is low the core's copy keeps its value. A CTRL write that
+       completed by edge E + 2 of the reset, on which ``apb_pready`` clears, still reaches the core's copy
+       while ``rst_apb_n`` is low. After both resets the core's copy is 0 from the core's release, since the
+       fresh copy carries the APB side's reset value.
 
 Error codes
 -----------
@@ -549,7 +555,7 @@ the order is free, the testbench must accept either.
    * - Beat buffer entry freed and allocated in the same cycle
      - The freed entry can be allocated from the next cycle.
    * - Seed misuse and beat misuse in the same cycle
-     - Both bits are set. The beat's misuse is recorded first in ERR_TAG.
+     - Both bits are set. The seed's misuse is recorded first in ERR_TAG.
    * - Write of 1 to an ERR bit and a misuse of the same code in one cycle
      - The bit stays set. ERR_TAG captures the misuse if ERR is zero after the write.
    * - Read of a counter while it counts
@@ -571,8 +577,9 @@ the order is free, the testbench must accept either.
      - Served normally
    * - APB access to a core register during a core reset
      - An access whose setup phase starts at least 3 pclk cycles after ``rst_core_n`` falls, and no later than its
-       rise, ends with ``apb_pslverr`` and read data 0, without wait states. In 2.0 this holds for every access
-       whose setup phase starts between the fall and the rise. A write has no effect. An access
+       rise, ends with ``apb_pslverr`` and read data 0, without wait states. In 2.0 every access whose setup
+       phase starts between the fall and the rise ends with ``apb_pslverr`` and read data 0, without wait
+       states if it starts at least 3 pclk cycles after the fall. A write has no effect. An access
        that starts closer to either edge ends with an error, with the value before the reset, or with the value
        after the reset. It does not hang.
    * - APB access in the first pclk cycle after a core reset
@@ -580,7 +587,8 @@ the order is free, the testbench must accept either.
        3 pclk cycles (2.0: 5 pclk cycles) after ``rst_core_n`` rises, otherwise it may end with ``apb_pslverr``.
    * - APB access during an APB reset
      - An access that has not completed by the edge on which ``apb_pready`` clears is abandoned. An ERR clear
-       whose request had reached the core may still take effect.
+       whose request had reached the core may still take effect. A CTRL write that completed by edge E + 2,
+       on which ``apb_pready`` clears, still reaches the core's copy while ``rst_apb_n`` is low.
    * - APB access in the first pclk cycle after an APB reset
      - Served, with at most 3 added wait states (see the access times). In 1.1 a write of 1 to ``ENABLE``
        there leaves the ports open from the CTRL bound after it; before that, the copy of the reset value can

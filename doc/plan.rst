@@ -461,8 +461,8 @@ the interface specification.
      - See the length limit
 
 ``op_mode`` is read on the first beat only. Later beats take the mode of their reduction. A tree first beat for a
-busy tag records ``FIRST_BUSY``, not ``TREE_OPEN``. When a seed misuse and a beat misuse are detected in the same
-cycle, the beat's is recorded first.
+tag whose reduction already has a first beat records ``FIRST_BUSY``, not ``TREE_OPEN``. ERR_TAG records the misuse
+of the earlier transfer, and of a seed and a beat transferred in the same cycle, the seed's.
 
 Resets
 ------
@@ -540,7 +540,8 @@ Software that wants the core to follow the reset value of CTRL must write it aga
 In release 1.1 ``ENABLE`` resets to 0, and the APB side pushes that value to the core once it leaves reset, as it
 would push a write. The core's copy is 0 within the CTRL bound, so ``op_ready`` and ``seed_ready`` fall and stay
 low until software writes ``ENABLE`` = 1. Reductions already accepted are summed and sent, as after a write of 0.
-While ``rst_apb_n`` is low the core keeps its old copy.
+While ``rst_apb_n`` is low the core keeps its old copy. A CTRL write that completed by edge E + 2 still reaches the
+core's copy while ``rst_apb_n`` is low.
 
 The minimum length is 2 pclk cycles with pclk running. The APB side leaves reset on edge R + 3 of pclk. An access
 may start in the first pclk cycle after ``rst_apb_n`` rises. Since no port completes a transfer while the logic
@@ -639,6 +640,12 @@ The cycle model of the tree schedule, with 50 store entries, gives 0.5 beat per 
 reduction and for reductions of 1 to 9 beats cycling, which are the runs of ``tree_beats_per_cycle``. Other
 sequences are slowed by the store's hold and give correct results: 0.48 beat per cycle for random lengths of 1 to 9
 beats, and 0.33 for twenty 5-beat reductions followed by forty 3-beat ones.
+
+With ``res_ready`` at 1, the result of a tree reduction of n beats is offered at most T = 3 x 2^p + 81b + 901 cycles
+after its last beat's transfer, where 2^p <= n < 2^(p+1) and b is the number of set bits of n, which gives 13,270
+cycles for 4,096 beats. The bound assumes that no other reduction is in flight and that the seed is transferred no
+later than the first beat, and it allows for 127 beats queued ahead of the last one, the worst phase of the schedule
+count at every level, and one pass of 81 cycles through the ring and the leftover store for each finishing add.
 
 Port bounds
 -----------
@@ -1667,8 +1674,8 @@ The interface specification gives some bounds in ns, or in both ns and cycles. T
    * - CTRL write to the core's copy
      - 10 pclk cycles (50 ns), ports one clk_core cycle later
      - 50 ns, ports 1.111 ns later
-   * - Core's copy after an APB reset (1.1 behaviour)
-     - 13 pclk cycles (65 ns) and one clk_core cycle
+   * - Core's copy after an APB reset (1.1 behaviour), from the first pclk edge that samples ``rst_apb_n`` high
+     - 13 pclk cycles (65 ns, 3 to leave reset and the CTRL bound of 10) and one clk_core cycle
      - 65 ns and 1.111 ns
    * - Seed port wait with a seed offered
      - 79 cycles seen, 151 cycles bound
