@@ -1510,6 +1510,22 @@ module vred_tb;
         worst = excess;
       end
     end
+
+    // the seed may come in the cycle of the first beat, under the same bound
+    for (int n = 1; n <= 3; n++) begin
+      j = plan_synth(n, 0, 0, 0);
+      job_first_delay[j] = -1;
+      lone(j, 2000);
+      if (job_seed_cycle[j] != job_first_cycle[j]) begin
+        fail("lone: the seed and the first beat were not transferred in one cycle");
+      end
+      excess = int'(job_valid_cycle[j] - job_first_cycle[j]) - 72 * n;
+      $display("lone %0d-beat reduction, seed with the first beat: res_valid %0d cycles after it (excess %0d)",
+               n, job_valid_cycle[j] - job_first_cycle[j], excess);
+      if (excess > worst) begin
+        worst = excess;
+      end
+    end
     if (long_beats > short_beats && short_beats > 0) begin
       $display("FIGURE lone_cycles_per_beat %0.2f", real'(long_span - short_span) / real'(long_beats - short_beats));
     end else begin

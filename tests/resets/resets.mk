@@ -3,7 +3,7 @@ RESETS_RTL ?= build/g900/rtl/*.sv build/g900/tb/fakeregfile_128x64.sv
 RESETS_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 RESETS_OUT ?= build/resets
 # a run is a test, and after a colon its own plusargs
-RESETS_TESTS ?= reset_sweep reset_sweep:+hold=2 reset_fraction enable_hold enable_first
+RESETS_TESTS ?= reset_sweep reset_sweep:+hold=2 reset_fraction enable_hold enable_first ctrl_in_reset
 RESETS_PERIODS ?= 1.25 1.111
 RESETS_THREADS ?= 4
 RESETS_TIMEOUT ?= 120

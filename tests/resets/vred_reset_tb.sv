@@ -828,6 +828,193 @@ module vred_reset_tb;
     expect_counters("enable_first, end");
   endtask
 
+  // ctrl_in_reset: a CTRL write completed inside a core reset of 40 pclk cycles, at phases across a pclk
+  // period and on early, middle and last pclk edges of the reset
+  localparam int CTRL_RESET_CYCLES = 40;
+  localparam real WATCH_NS = 300.0;
+
+  int ctrl_phases = 8;
+  int ctrl_edges [4] = '{2, 20, 39, 40};
+
+  // ready outputs sampled just after every clk_core edge from the rise for WATCH_NS
+  task automatic watch_release(input bit value, input realtime rise, input string what, output real opened,
+                               output int open_edges);
+    real op_open;
+    real seed_open;
+    realtime edge_time;
+    longint beats_at;
+    longint seeds_at;
+    int offered;
+    int wrong;
+
+    op_open = -1.0;
+    seed_open = -1.0;
+    opened = -1.0;
+    open_edges = 0;
+    offered = 0;
+    wrong = 0;
+    wait_until(rise);
+    beats_at = beats_count;
+    seeds_at = seeds_count;
+    do begin
+      @(posedge clk_core);
+      edge_time = $realtime;
+      offered += op_valid && seed_valid;
+      #0.001;
+      if (op_ready === 1'b1 || seed_ready === 1'b1) begin
+        open_edges++;
+        if (opened < 0.0 && !value) opened = edge_time - rise;
+      end
+
+      if (!value) begin
+        if (op_ready !== 1'b0 || seed_ready !== 1'b0) begin
+          wrong++;
+          if (wrong == 1) begin
+            fail($sformatf("%s: op_ready %b seed_ready %b %0.3f ns after the rise, expected 0", what, op_ready,
+                           seed_ready, edge_time - rise));
+          end
+        end
+      end else begin
+        // each port 0 until it opens, then 1
+        if (op_open < 0.0 && op_ready === 1'b1) op_open = edge_time - rise;
+        if (seed_open < 0.0 && seed_ready === 1'b1) seed_open = edge_time - rise;
+        if ((op_open < 0.0 && op_ready !== 1'b0) || (op_open >= 0.0 && op_ready !== 1'b1)
+            || (seed_open < 0.0 && seed_ready !== 1'b0) || (seed_open >= 0.0 && seed_ready !== 1'b1)) begin
+          wrong++;
+          if (wrong == 1) begin
+            fail($sformatf("%s: op_ready %b seed_ready %b %0.3f ns after the rise, opened at %0.3f and %0.3f ns",
+                           what, op_ready, seed_ready, edge_time - rise, op_open, seed_open));
+          end
+        end
+      end
+    end while (edge_time - rise < WATCH_NS);
+
+    if (offered == 0) fail($sformatf("%s: no beat and seed offered after the rise", what));
+    if (!value && (beats_count != beats_at || seeds_count != seeds_at)) begin
+      fail($sformatf("%s: %0d beats and %0d seeds taken after the rise", what, beats_count - beats_at,
+                     seeds_count - seeds_at));
+    end
+    if (value) begin
+      if (op_open >= 0.0 && seed_open >= 0.0) opened = op_open > seed_open ? op_open : seed_open;
+      if (opened < 0.0) begin
+        fail($sformatf("%s: op_ready opened at %0.3f ns and seed_ready at %0.3f ns, both expected within %0.1f ns",
+                       what, op_open, seed_open, FRESH_BOUND_NS));
+      end else if (opened > FRESH_BOUND_NS + 0.0001) begin
+        fail($sformatf("%s: ports open %0.3f ns after the rise, bound %0.1f ns", what, opened, FRESH_BOUND_NS));
+      end
+      if (beats_count == beats_at || seeds_count == seeds_at) begin
+        fail($sformatf("%s: no beat or no seed taken after the ports opened", what));
+      end
+    end
+  endtask
+
+  task automatic ctrl_case(input bit value, input int k, input real phase, input int pclk_edge, output bit passed);
+    logic [31:0] data;
+    logic slverr;
+    int length;
+    int open_edges;
+    int errors_at;
+    int waited;
+    longint beats_at;
+    longint seeds_at;
+    realtime setup;
+    realtime last;
+    realtime fall;
+    realtime rise;
+    realtime done;
+    realtime written;
+    real opened;
+    string what;
+    string outcome;
+
+    what = $sformatf("ctrl_in_reset write %0d, phase %0d, pclk edge %0d of the reset", value, k, pclk_edge);
+    errors_at = errors;
+
+    // the other value in CTRL and in the core's copy
+    apb_set(ADDR_CTRL, 32'(!value), {what, ", CTRL before the reset"});
+    done = $realtime;
+    if (value) begin
+      expect_steady(0, done, CTRL_BOUND_NS + period_ns, 40, {what, ", ports before the reset"});
+    end else begin
+      expect_open(done, CTRL_BOUND_NS + period_ns, {what, ", ports before the reset"});
+      beats_at = beats_count;
+      seeds_at = seeds_count;
+      waited = 0;
+      while (beats_count == beats_at || seeds_count == seeds_at) begin
+        @(negedge clk_core);
+        waited++;
+        if (waited > 400) begin
+          fail($sformatf("%s: no beat or no seed taken before the reset", what));
+          break;
+        end
+      end
+    end
+
+    // the fall 0.3 cycles after a clk_core edge at least 25 ns on, and pclk stretched to put it at the phase
+    @(posedge pclk);
+    last = $realtime;
+    fall = period_ns / 2.0 + $ceil((last + 25.0 - period_ns / 2.0) / period_ns) * period_ns + 0.3 * period_ns;
+    rise = fall + CTRL_RESET_CYCLES * PCLK_NS;
+    pclk_stretch = modulo(fall - last - phase, PCLK_NS);
+    written = fall - phase + pclk_edge * PCLK_NS;
+
+    fork
+      begin
+        wait_until(fall);
+        rst_core_n = 0;
+        wait_until(rise);
+        rst_core_n = 1;
+      end
+      begin
+        // set up two pclk edges before the one that completes the write
+        wait_until(written - LOCAL_CYCLES * PCLK_NS - 1.0);
+        apb_access(1, ADDR_CTRL, 32'(value), data, slverr, length, setup);
+        done = $realtime;
+        if (slverr !== 1'b0 || length > LOCAL_CYCLES) begin
+          fail($sformatf("%s: write of CTRL gave pslverr %b in %0d cycles", what, slverr, length));
+        end
+        if (done - written > 0.01 || written - done > 0.01 || done <= fall || done >= rise) begin
+          fail($sformatf("%s: write completed %0.3f ns after the fall, not on pclk edge %0d of the reset", what,
+                         done - fall, pclk_edge));
+        end
+        apb_expect(ADDR_CTRL, 32'(value), {what, ", CTRL after the write"});
+      end
+      watch_release(value, rise, what, opened, open_edges);
+    join
+
+    passed = errors == errors_at;
+    if (opened < 0.0) outcome = $sformatf("stayed closed for %0.0f ns", WATCH_NS);
+    else if (value) outcome = $sformatf("open %0.3f ns after the rise, bound %0.1f ns", opened, FRESH_BOUND_NS);
+    else outcome = $sformatf("open %0.3f ns after the rise, on %0d edges", opened, open_edges);
+    $display("%s: fall %0.3f ns after a pclk edge, write done %0.3f ns after the fall and %0.3f ns before the rise, ports %s: %s",
+             what, phase, done - fall, rise - done, outcome, passed ? "pass" : "FAIL");
+  endtask
+
+  task automatic run_ctrl_in_reset();
+    bit passed;
+    int cases;
+    string failed;
+
+    void'($value$plusargs("phases=%d", ctrl_phases));
+    beats_min = 1;
+    beats_max = 1;
+    busy_target = 2;
+    cases = 0;
+    failed = "";
+    for (int k = 0; k < ctrl_phases; k++) begin
+      foreach (ctrl_edges[j]) begin
+        for (int value = 0; value < 2; value++) begin
+          ctrl_case(value, k, (k + 0.5) * PCLK_NS / ctrl_phases, ctrl_edges[j], passed);
+          cases++;
+          if (!passed) failed = {failed, $sformatf(" %0d/%0d/%0d", value, k, ctrl_edges[j])};
+        end
+      end
+    end
+    $display("ctrl_in_reset: %0d cases, failed (value/phase/edge):%s", cases, failed == "" ? " none" : failed);
+    busy_target = 0;
+    expect_counters("ctrl_in_reset, end");
+  endtask
+
   initial begin
     string name;
     if ($value$plusargs("test=%s", name)) test = name;
@@ -838,6 +1025,7 @@ module vred_reset_tb;
       "reset_fraction": run_reset_fraction();
       "enable_hold":    run_enable_hold();
       "enable_first":   run_enable_first();
+      "ctrl_in_reset":  run_ctrl_in_reset();
       default: fail($sformatf("unknown test %s", test));
     endcase
     $display("clk_core outputs moved off an edge %0d times, pclk outputs %0d times", core_moves, apb_moves);
