@@ -9,7 +9,7 @@
 # This file is read by every make. With GRADE=900 it also points the level variables of the
 # Makefile and of flow/top/top.mk at the grade, so that the same targets build it.
 G900 := build/g900
-G900_PATCHES := eco/rtl.patch eco/tb.patch $(wildcard grade900/*.patch)
+G900_PATCHES := eco/rtl.patch eco/tb.patch $(wildcard grade900/*.patch) $(wildcard fixes/*.patch)
 G900_RTL_NAMES := $(notdir $(wildcard rtl/*.sv))
 
 ifeq ($(GRADE),900)
