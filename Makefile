@@ -4,10 +4,12 @@ include tools/tools.mk
 include tools/views.mk
 include tools/eco.mk
 
-# The grade: empty for the 800 MHz grade (releases 1.0 and 1.1), 900 for the 900 MHz grade
-# (release 2.0), whose sources, folders and settings flow/grade900.mk gives. The targets of
+# The grade: 800 for the 800 MHz grade (release 1.2) and 900 for the 900 MHz grade (release
+# 2.1), whose sources, folders and settings flow/grade800.mk and flow/grade900.mk give. Empty
+# builds the levels of release 1.0 from rtl/, from which release 1.1 was made. The targets of
 # a grade are the same; 'make GRADE=900 final-tile' builds the grade's tile.
 GRADE ?=
+include flow/grade800.mk
 include flow/grade900.mk
 
 .PHONY: all
@@ -197,10 +199,10 @@ check-tools:
 	done
 	@test -d $(FLOW_HOME)/platforms/asap7 || { echo "missing flow scripts in FLOW_HOME"; exit 1; }
 
-# CI runs three streams side by side within the machine's 15 cores: the tile's sign-off
-# checks of both grades, the top's of both grades, and the 900 MHz grade's layout with the
-# reset checks of its own bench. The mutants and coverage of the 900 MHz top run because its
-# RTL differs from release 1.1's; its tile's RTL is that of 1.1.
+# CI runs three streams side by side within the machine's 15 cores: the tiles' sign-off
+# checks, the tops' of both grades, and the 900 MHz grade's layout with the reset checks of
+# its own bench. The mutants and coverage of the top run on the 900 MHz grade, whose RTL
+# differs from the 800 MHz grade's only in the core reset state held for the APB side.
 CI_TILE_JOBS ?= 4
 CI_TOP_JOBS ?= 5
 CI_LAYOUT_THREADS ?= 6
@@ -211,15 +213,14 @@ ci: check-tools
 	$(MAKE) checks-selftest $(G900_CHECK_VARIABLES)
 
 ci-tile:
+	$(MAKE) g800-copy g900-copy
 	signoff run signoff/vred_tile.toml --only lock,design,bench -j $(CI_TILE_JOBS) --out build/signoff/vred_tile.bench
 	signoff run signoff/vred_tile.toml --only mutants -j $(CI_TILE_JOBS) --out build/signoff/vred_tile.mutants
 	signoff run signoff/vred_tile.toml --only coverage -j $(CI_TILE_JOBS) --out build/signoff/vred_tile.coverage
-	$(MAKE) eco-copy g900-copy
-	signoff run signoff/vred_eco.toml --only lock,design,bench -j $(CI_TILE_JOBS) --out build/signoff/vred_eco.bench
 	signoff run signoff/vred_tile_900.toml --only lock,design,bench -j $(CI_TILE_JOBS) --out build/signoff/vred_tile_900.bench
 
 ci-top:
-	$(MAKE) g900-copy
+	$(MAKE) g800-copy g900-copy
 	signoff run signoff/vred.toml --only lock,design,bench -j $(CI_TOP_JOBS) --out build/signoff/vred.bench
 	signoff run signoff/vred_900.toml --only lock,design,bench -j $(CI_TOP_JOBS) --out build/signoff/vred_900.bench
 	signoff run signoff/vred_900.toml --only mutants -j $(CI_TOP_JOBS) --out build/signoff/vred_900.mutants
@@ -227,8 +228,8 @@ ci-top:
 
 ci-layout:
 	tests/skid_depth/run.sh 6
-	$(MAKE) g900-copy
-	$(MAKE) bench-resets
+	$(MAKE) g800-copy g900-copy
+	$(MAKE) bench-resets bench-resets-800
 	$(MAKE) final-tile-900 THREADS=$(CI_LAYOUT_THREADS)
 	$(MAKE) GRADE=900 equivalence-tile check-floorplan-tile early-tile THREADS=$(CI_LAYOUT_THREADS)
 	$(MAKE) GRADE=900 early-top-synth THREADS=$(CI_LAYOUT_THREADS)
@@ -257,53 +258,39 @@ include tests/resets/resets.mk
 # equivalence proofs of mutants that no test can catch
 -include tests/mutants/proofs.mk
 
-# Release 2.0, the 900 MHz grade: both of its levels from the sources to GDS, with views
-# and pictures, then the whole sign-off of its tile, and of its top beside the own checks
-# on the grade's layout. The routed levels of releases 1.0 and 1.1 are rebuilt first, since
-# their netlists are compared with the released ones and the [frozen] checks start from
-# their DEFs. Every sign-off step runs even when an earlier one fails. A release run,
-# SIGNOFF_FLAGS=--release, compares its figures with the record that a run with the
-# default --record has written and that is committed.
+# Releases 1.2 and 2.1, both grades: the routed levels of releases 1.0 and 1.1 are rebuilt
+# first, since their netlists are compared with the released ones and the [frozen] checks
+# start from their DEFs. Then each grade in turn: its levels from the sources to GDS with
+# views and pictures, the whole sign-off of its tile, and of its top beside the own checks
+# on the grade's layout and the reset bench on its RTL. Every sign-off step runs even when an
+# earlier one fails. A release run, SIGNOFF_FLAGS=--release, compares its figures with the
+# record that a run with the default --record has written and that is committed.
 SIGNOFF_JOBS ?= 11
 SIGNOFF_FLAGS ?= --record
 
-.PHONY: signoff
+.PHONY: signoff signoff-800 signoff-900
 signoff:
 	status=0; $(MAKE) releases || status=1; \
-	$(MAKE) final-900 && $(MAKE) views-900 picture-900 || exit 1; \
+	$(MAKE) signoff-800 || status=1; \
+	$(MAKE) signoff-900 || status=1; \
+	exit $$status
+
+signoff-800:
+	$(MAKE) eco-final && $(MAKE) final-800 && $(MAKE) views-800 picture-800 || exit 1; \
+	status=0; \
+	signoff run signoff/vred_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vred_tile || status=1; \
+	{ $(MAKE) -k checks-800 > build/checks_800.log 2>&1; echo $$? > build/checks_800.status; } & \
+	signoff run signoff/vred.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vred || status=1; \
+	wait; cat build/checks_800.log; [ "$$(cat build/checks_800.status)" = 0 ] || status=1; \
+	exit $$status
+
+signoff-900:
+	$(MAKE) eco-final && $(MAKE) final-900 && $(MAKE) views-900 picture-900 || exit 1; \
+	status=0; \
 	signoff run signoff/vred_tile_900.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vred_tile_900 || status=1; \
 	{ $(MAKE) -k checks-900 > build/checks_900.log 2>&1; echo $$? > build/checks_900.status; } & \
 	signoff run signoff/vred_900.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vred_900 || status=1; \
 	wait; cat build/checks_900.log; [ "$$(cat build/checks_900.status)" = 0 ] || status=1; \
-	exit $$status
-
-# Release 1.1, the 800 MHz grade: every level from its sources to GDS, the top of release
-# 1.0 and the ECO of release 1.1 on it, with views and pictures, then the whole sign-off of
-# the tile, and the ECO's top beside the own checks on its layout.
-.PHONY: signoff-1.1
-signoff-1.1:
-	$(MAKE) final-tile views-tile
-	$(MAKE) final-top
-	$(MAKE) eco-final
-	$(MAKE) eco-equivalence
-	$(MAKE) views views-eco picture-tile picture-top picture-eco
-	status=0; \
-	signoff run signoff/vred_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vred_tile || status=1; \
-	{ $(MAKE) -k checks-tile checks-eco checks-selftest > build/checks.log 2>&1; echo $$? > build/checks.status; } & \
-	signoff run signoff/vred_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vred_eco || status=1; \
-	wait; cat build/checks.log; [ "$$(cat build/checks.status)" = 0 ] || status=1; \
-	exit $$status
-
-# the top of release 1.0, signed off as it was released, with the own checks on its layout
-.PHONY: signoff-top-1.0
-signoff-top-1.0:
-	$(MAKE) final-tile views-tile
-	$(MAKE) final-top
-	$(MAKE) views picture-top
-	status=0; \
-	{ $(MAKE) -k checks-top checks-selftest > build/checks_1.0.log 2>&1; echo $$? > build/checks_1.0.status; } & \
-	signoff run signoff/vred.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/vred || status=1; \
-	wait; cat build/checks_1.0.log; [ "$$(cat build/checks_1.0.status)" = 0 ] || status=1; \
 	exit $$status
 
 # the top's constraints on its synthesized netlist

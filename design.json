@@ -1,23 +1,23 @@
 {
   "top": "vred",
   "files": [
-    "rtl/vred_clock_gate.sv",
-    "rtl/vred_fpadd.sv",
-    "rtl/vred_tile.sv",
-    "rtl/vred_sync.sv",
-    "rtl/vred_rst_sync.sv",
-    "rtl/vred_sram_128x64.sv",
-    "rtl/vred_intake_pick.sv",
-    "rtl/vred_intake.sv",
-    "rtl/vred_seed.sv",
-    "rtl/vred_sched_ready.sv",
-    "rtl/vred_sched_tree.sv",
-    "rtl/vred_sched.sv",
-    "rtl/vred_feed.sv",
-    "rtl/vred_result.sv",
-    "rtl/vred_apb.sv",
-    "rtl/vred_ldpass.sv",
-    "rtl/vred.sv"
+    "build/g800/rtl/vred_clock_gate.sv",
+    "build/g800/rtl/vred_fpadd.sv",
+    "build/g800/rtl/vred_tile.sv",
+    "build/g800/rtl/vred_sync.sv",
+    "build/g800/rtl/vred_rst_sync.sv",
+    "build/g800/rtl/vred_sram_128x64.sv",
+    "build/g800/rtl/vred_intake_pick.sv",
+    "build/g800/rtl/vred_intake.sv",
+    "build/g800/rtl/vred_seed.sv",
+    "build/g800/rtl/vred_sched_ready.sv",
+    "build/g800/rtl/vred_sched_tree.sv",
+    "build/g800/rtl/vred_sched.sv",
+    "build/g800/rtl/vred_feed.sv",
+    "build/g800/rtl/vred_result.sv",
+    "build/g800/rtl/vred_apb.sv",
+    "build/g800/rtl/vred_ldpass.sv",
+    "build/g800/rtl/vred.sv"
   ],
   "inc": [],
   "clocks": [
@@ -47,10 +47,10 @@
   "bench": {
     "top": "vred_tb",
     "files": [
-      "tb/fakeregfile_128x64.sv",
-      "tb/vred_tb_monitor.sv",
-      "tb/vred_tb_passthrough.sv",
-      "tb/vred_tb.sv"
+      "build/g800/tb/fakeregfile_128x64.sv",
+      "build/g800/tb/vred_tb_monitor.sv",
+      "build/g800/tb/vred_tb_passthrough.sv",
+      "build/g800/tb/vred_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -66,8 +66,8 @@
       "+test=backpressure,done_drain",
       "+test=seed",
       "+test=reset_core,reset_edge,reset_glimpse",
-      "+test=reset_apb",
-      "+test=apb,scan_run",
+      "+test=reset_apb,apb_close,reset_enable",
+      "+test=apb,version,scan_run",
       "+test=park_seed,starve,seed_claim",
       "+test=misuse +monitors=0"
     ]
@@ -80,7 +80,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/top/config.mk",
+    "config": "flow/top_800/config.mk",
     "sdc": [
       "constraints/vred.func.sdc"
     ]

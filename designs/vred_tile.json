@@ -22,24 +22,24 @@
     "top": "vred_tb",
     "instance": "dut.u_tile0",
     "files": [
-      "rtl/vred_sync.sv",
-      "rtl/vred_rst_sync.sv",
-      "rtl/vred_sram_128x64.sv",
-      "rtl/vred_intake_pick.sv",
-      "rtl/vred_intake.sv",
-      "rtl/vred_seed.sv",
-      "rtl/vred_sched_ready.sv",
-      "rtl/vred_sched_tree.sv",
-      "rtl/vred_sched.sv",
-      "rtl/vred_feed.sv",
-      "rtl/vred_result.sv",
-      "rtl/vred_apb.sv",
-      "rtl/vred_ldpass.sv",
-      "rtl/vred.sv",
-      "tb/fakeregfile_128x64.sv",
-      "tb/vred_tb_monitor.sv",
-      "tb/vred_tb_passthrough.sv",
-      "tb/vred_tb.sv"
+      "build/g800/rtl/vred_sync.sv",
+      "build/g800/rtl/vred_rst_sync.sv",
+      "build/g800/rtl/vred_sram_128x64.sv",
+      "build/g800/rtl/vred_intake_pick.sv",
+      "build/g800/rtl/vred_intake.sv",
+      "build/g800/rtl/vred_seed.sv",
+      "build/g800/rtl/vred_sched_ready.sv",
+      "build/g800/rtl/vred_sched_tree.sv",
+      "build/g800/rtl/vred_sched.sv",
+      "build/g800/rtl/vred_feed.sv",
+      "build/g800/rtl/vred_result.sv",
+      "build/g800/rtl/vred_apb.sv",
+      "build/g800/rtl/vred_ldpass.sv",
+      "build/g800/rtl/vred.sv",
+      "build/g800/tb/fakeregfile_128x64.sv",
+      "build/g800/tb/vred_tb_monitor.sv",
+      "build/g800/tb/vred_tb_passthrough.sv",
+      "build/g800/tb/vred_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -55,8 +55,8 @@
       "+test=backpressure,done_drain",
       "+test=seed",
       "+test=reset_core,reset_edge,reset_glimpse",
-      "+test=reset_apb",
-      "+test=apb,scan_run",
+      "+test=reset_apb,apb_close,reset_enable",
+      "+test=apb,version,scan_run",
       "+test=park_seed,starve,seed_claim",
       "+test=misuse +monitors=0"
     ]

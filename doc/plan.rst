@@ -180,7 +180,7 @@ A reduction that becomes ready while the list is empty reaches the head register
 is taken at most 67 cycles after it became ready. Its slot passes the head three cycles after the take, at most 70
 cycles after it became ready, whatever the traffic. Each reduction ahead of it in the list adds at most 66 cycles,
 and each done result drained or slot left empty for a seed in a given slot adds two. A first beat whose seed is
-present makes its reduction ready two cycles after its transfer. A one-beat ordered reduction beside tree
+present, or transferred in the same cycle, makes its reduction ready two cycles after its transfer. A one-beat ordered reduction beside tree
 reductions at the full rate, with ``res_ready`` held at 1, therefore raises ``res_valid`` at most 146 cycles after
 its beat's transfer.
 
@@ -194,8 +194,11 @@ When more than one of them matches the tag, the newest is used. A take decided f
 reads the SRAM after the write has landed. A reduction is therefore not resumed with a stale sum.
 
 A seed is written to park SRAM A in the first cycle in which the write port is free (see below). Its reduction is
-made ready in the cycle of that write decision. Its first read is therefore issued no earlier than the cycle after
-the write and returns the seed from the SRAM.
+made ready in the cycle of that write decision. When its first beat is linked in that same cycle, the reduction can
+be taken at once, and the take would read the SRAM in the cycle of the write. Such a take issues no SRAM read.
+The seed, which the SRAM's write data register holds in the next cycle, is copied from there into a register of its
+own and loaded into the read register in place of the SRAM's output. Any later take reads the seed from the SRAM
+after the write has landed.
 
 Park write port
 ~~~~~~~~~~~~~~~
@@ -235,7 +238,8 @@ of these concern one tag in one cycle or in adjacent cycles, the outcome is as f
    * - A beat is linked while the tag waits in the ready list or holds a slot
      - The beat joins the tag's queue and does not make the tag ready again.
    * - A seed is written in the cycle in which the first beat of its tag is linked
-     - The seed write makes the tag ready and the link alone does not. The tag is ready once.
+     - The link finds the tag ready, as if the seed were present, and the seed write does not make it ready again.
+       A take in that cycle gets the seed around park SRAM A (see the park bypass).
    * - A first beat is linked before its seed
      - The beat waits in the queue. The seed write makes the tag ready.
 
@@ -525,7 +529,9 @@ returns the values after reset without an error. The testbench holds the reset f
 grade holds the reset state longer and sees every core reset (section The 900 MHz grade).
 
 After the release the core asks the APB side for a fresh copy of CTRL and keeps ``op_ready`` and ``seed_ready``
-low until it arrives. A beat or seed offered in the first cycle after the release waits and is then accepted
+low until it arrives. The copy carries every CTRL write that completed before the release, since a push of CTRL
+that meets the reset waits for the release, and a write that completes while a push waits replaces it (section
+Releases 1.2 and 2.1). A beat or seed offered in the first cycle after the release waits and is then accepted
 normally. The bounds are given in the interface specification, section Access times.
 
 APB reset alone
@@ -567,8 +573,8 @@ Latency and throughput
 Lone ordered reduction
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The latency of a lone ordered reduction of n beats, with its seed present before the first beat and every beat
-offered on time, counts from the cycle a in which the first beat is transferred:
+The latency of a lone ordered reduction of n beats, with its seed transferred no later than the first beat and
+every beat offered on time, counts from the cycle a in which the first beat is transferred:
 
 .. list-table::
    :header-rows: 1
@@ -581,9 +587,11 @@ offered on time, counts from the cycle a in which the first beat is transferred:
    * - a + 1
      - Intake register, misuse check, write of column 0
    * - a + 2
-     - Beat link to the scheduler, new-reduction decision for the slot at the head in cycle t = a + 5
+     - Beat link to the scheduler, new-reduction decision for the slot at the head in cycle t = a + 5. A seed
+       transferred with the first beat is written to park SRAM A in this cycle.
    * - a + 3
-     - Decision register (t - 2), feeder 0 reads lanes 0 and 1, park SRAM read of the seed
+     - Decision register (t - 2), feeder 0 reads lanes 0 and 1, park SRAM read of the seed, or for a seed written
+       in cycle a + 2 its copy from the write data register
    * - a + 4
      - Feeder 0 read register (t - 1), seed read register
    * - a + 5
@@ -598,7 +606,7 @@ offered on time, counts from the cycle a in which the first beat is transferred:
      - ``res_valid`` rises
 
 The result therefore appears 72n + 7 cycles after the first beat's transfer, one cycle inside the specification's
-72n + 8. Beat k (counted from 0) is on time if it is transferred no later than cycle a + 72k, because its link
+72n + 8, whether the seed came ahead of the first beat or in its cycle. Beat k (counted from 0) is on time if it is transferred no later than cycle a + 72k, because its link
 then reaches the decision for its slot. The ring takes one beat of a lone reduction every 72 cycles.
 
 Throughput and latency figures
@@ -631,8 +639,8 @@ testbench on the RTL as of 01:21 UTC, in a two-state simulation.
      - at most 72
      - 72.00
    * - ``lone_latency_excess_cycles``
-     - Over lone ordered reductions of 1, 2 and 3 beats, the largest ``res_valid`` cycle minus the first beat's
-       transfer cycle minus 72n
+     - Over lone ordered reductions of 1, 2 and 3 beats, with the seed ahead of the first beat and with the seed in
+       its cycle, the largest ``res_valid`` cycle minus the first beat's transfer cycle minus 72n
      - at most 8
      - 7
 
@@ -1729,5 +1737,55 @@ Their ``[frozen]`` tables start from the routed DEF of the same level of release
 sources, and keep ports, pins, pin order and outline, so that sign-off judges the drop-in. The tile's port budgets
 are those above. ``make signoff`` builds releases 1.0 and 1.1 first and compares their routed netlists with the
 released ones, then builds both levels of the grade from the sources to GDS with views and pictures, and signs off
-``vred_tile_900`` and then ``vred_900`` with the own checks on the grade's layout. ``make signoff-1.1`` keeps the
-800 MHz sign-off.
+``vred_tile_900`` and then ``vred_900`` with the own checks on the grade's layout.
+
+Releases 1.2 and 2.1
+--------------------
+
+Releases 1.2 (800 MHz) and 2.1 (900 MHz) mend two faults at the ports of releases 1.1 and 2.0: a lone reduction
+whose seed came in its first beat's cycle returned its result at 72n + 9, and a CTRL write during a core reset
+reached the core only after the copy that the core took at its release. Their RTL is that of the earlier release
+of the same grade with the patch in fixes/, which changes the scheduler and the APB side. Software sees no other
+change, and ID still reads 0x5652_0101. The tiles do not change.
+
+Seed in the first beat's cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A seed transferred in the cycle of its first beat is written to park SRAM A in the cycle in which that beat is
+linked (a + 2). A seed write and a first-beat link of one tag in one cycle make the link startable, whether the
+seed comes from the seed register or from the seed queue, and the take can come in that cycle, as with the seed
+ahead (see the park bypass and the same-tag races). The result comes at 72n + 7 in both cases. The bypass adds 64
+registers for the seed and a few gates to the take decision.
+
+Fresh copy of CTRL after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core takes no push of CTRL while it is in reset, so a push that meets the reset waits and is taken on the
+first cycle after the release. A CTRL write that completes while a push is unacknowledged withdraws it: the request falls for one pclk cycle
+and rises again with the new value. The push that the core takes at its release therefore carries every write that
+completed before. The request stays low for 4 (4.5) clk_core cycles, longer than the core's synchronizer needs, and
+the data changes only as the request rises again, as for every push. Outside a reset the core takes a push within
+three of its cycles after the request reaches it, and writes complete at most once in two pclk cycles, so a
+withdrawal only meets a push that the core may take as the request falls. The core then holds the old value for
+one push, and the new one follows within the CTRL bound.
+
+In a core reset long enough for any push acknowledged before it to complete its handshake (4 pclk cycles), the
+latest copy comes with a write on the last pclk edge before ``rst_core_n`` rises: the request rises again 5 ns
+later, passes the core's synchronizer in 3 clk_core cycles at most, and the copy and the ports follow in 2 more,
+at most 11.3 ns (10.6 ns at 900 MHz) after the rise, within the 30 ns of the interface specification. The reset
+testbench's ``ctrl_in_reset`` measures 5.9 to 9.6 ns at 1.25 ns and 5.2 to 8.5 ns at 1.111 ns.
+
+Layout
+~~~~~~
+
+Each grade has a new top from the sources, as the 900 MHz grade was built: the 1.0 layout scripts at 800 MHz
+(flow/top_800, links to flow/top and the pin table of 1.1) and the 900 MHz grade's at 900 MHz. The mend adds 217
+cells to the synthesized top of 1.1, 64 of them registers, across the scheduler's take decision and park read and
+the APB side. An ECO as in release 1.1 would have to place them among the placed scheduler and repair the decision
+paths around them, while a new top takes a few minutes and is repaired as a whole. Its ``[frozen]`` table starts
+from the routed DEF of the 1.1 top and keeps ports, pins, pin order and outline, so that both grades still drop
+into the place of 1.1. The tiles are those of 1.1 and 2.0, rebuilt from the same sources. ``make signoff`` builds
+releases 1.0 and 1.1 and compares their routed netlists with the released ones, then builds and signs off the
+800 MHz grade (``vred_tile``, ``vred``) and the 900 MHz grade (``vred_tile_900``, ``vred_900``), each top beside the
+own checks on its layout and the reset testbench on its RTL.
+

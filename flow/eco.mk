@@ -167,15 +167,6 @@ $(ECO_VIEWS)/vred.func.sdc $(ECO_VIEWS)/vred.shift.sdc: $(ECO_VIEWS)/vred.%.sdc:
 $(ECO_VIEWS)/manifest.txt: $(ECO_VIEW_FILES) flow/manifest.py
 	python3 flow/manifest.py $(ECO_VIEW_FILES) > $@.new && mv $@.new $@
 
-# the project's own checks on the ECO's layout, the patched RTL for the reset simulation
-ECO_CHECK_VARIABLES = CHECK_OUT=$(CHECKS)/eco CHECK_TOP_DEF=$(ECO)/final.def CHECK_TOP_NETLIST=$(ECO)/final.v \
-  CHECK_TOP_SPEF=$(ECO_RESULTS)/6_final.spef CHECK_TOP_SYNTH=$(ECO)/synth/synth.v \
-  CHECK_RTL="$$(python3 -c "import json; print(' '.join(json.load(open('designs/vred_eco.json'))['files']))")"
-
-.PHONY: checks-eco
-checks-eco: $(ECO)/final.done
-	$(MAKE) checks-top $(ECO_CHECK_VARIABLES)
-
 # the DRC windows that the ECO touches, and which the sign-off runs named in ECO_DRC checked
 ECO_DRC ?= $(wildcard build/signoff/vred_eco/drc build/signoff/vred_eco.drc*/drc)
 

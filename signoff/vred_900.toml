@@ -1,4 +1,4 @@
-# Release 2.0: the top of the 900 MHz grade, with the function of release 1.1, in the
+# Release 2.1: the top of the 900 MHz grade, with the function of release 1.2, in the
 # outline and pins of the 1.1 top (the plan, section The 900 MHz grade)
 include = "signoff/vred_900.limits.toml"
 design = "designs/vred_900.json"

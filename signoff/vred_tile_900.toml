@@ -1,4 +1,4 @@
-# Release 2.0: the adder tile of the 900 MHz grade, in the outline and pins of the 1.1 tile
+# Release 2.1: the adder tile of the 900 MHz grade, in the outline and pins of the 1.1 tile
 # (the plan, section The 900 MHz grade)
 include = "signoff/vred_tile_900.limits.toml"
 design = "designs/vred_tile_900.json"

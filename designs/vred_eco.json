@@ -1,96 +1,0 @@
-{
-  "top": "vred",
-  "files": [
-    "build/eco/rtl/vred_clock_gate.sv",
-    "build/eco/rtl/vred_fpadd.sv",
-    "build/eco/rtl/vred_tile.sv",
-    "build/eco/rtl/vred_sync.sv",
-    "build/eco/rtl/vred_rst_sync.sv",
-    "build/eco/rtl/vred_sram_128x64.sv",
-    "build/eco/rtl/vred_intake_pick.sv",
-    "build/eco/rtl/vred_intake.sv",
-    "build/eco/rtl/vred_seed.sv",
-    "build/eco/rtl/vred_sched_ready.sv",
-    "build/eco/rtl/vred_sched_tree.sv",
-    "build/eco/rtl/vred_sched.sv",
-    "build/eco/rtl/vred_feed.sv",
-    "build/eco/rtl/vred_result.sv",
-    "build/eco/rtl/vred_apb.sv",
-    "build/eco/rtl/vred_ldpass.sv",
-    "build/eco/rtl/vred.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk_core",
-      "period_ns": 1.25,
-      "target_ns": 1.25
-    },
-    {
-      "port": "pclk",
-      "period_ns": 5.0,
-      "target_ns": 5.0
-    }
-  ],
-  "reset": {
-    "port": "rst_core_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "rst_apb_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "vred_tb",
-    "files": [
-      "build/eco/tb/fakeregfile_128x64.sv",
-      "build/eco/tb/vred_tb_monitor.sv",
-      "build/eco/tb/vred_tb_passthrough.sv",
-      "build/eco/tb/vred_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
-    "plusargs": [
-      "+test=special,near_lanes",
-      "+test=workload",
-      "+test=tree_long,tree_over,tree_deep",
-      "+test=tree_short,tree_store",
-      "+test=lone",
-      "+test=backpressure,done_drain",
-      "+test=seed",
-      "+test=reset_core,reset_edge,reset_glimpse",
-      "+test=reset_apb,apb_close,reset_enable",
-      "+test=apb,version,scan_run",
-      "+test=park_seed,starve,seed_claim",
-      "+test=misuse +monitors=0"
-    ]
-  },
-  "spec": "doc/plan.rst",
-  "model": "model/reduce.c",
-  "macros": [
-    "fakeregfile_128x64",
-    "vred_tile"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/top/config.mk",
-    "sdc": [
-      "constraints/vred.func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "ordered_beats_per_cycle",
-    "claimed": 1.0
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}

@@ -1,0 +1,1 @@
+../top/hold_groups.tcl

@@ -1,0 +1,1 @@
+../top/layer_rc.tcl

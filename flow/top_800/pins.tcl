@@ -1,0 +1,1 @@
+../top_900/pins.tcl

@@ -1,0 +1,1 @@
+../top/post_cts.tcl

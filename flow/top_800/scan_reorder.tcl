@@ -1,0 +1,1 @@
+../top/scan_reorder.tcl

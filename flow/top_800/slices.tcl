@@ -1,0 +1,1 @@
+../top/slices.tcl

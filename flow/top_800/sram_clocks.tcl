@@ -1,0 +1,1 @@
+../top/sram_clocks.tcl
