@@ -1784,7 +1784,18 @@ cells to the synthesized top of 1.1, 64 of them registers, across the scheduler'
 the APB side. An ECO as in release 1.1 would have to place them among the placed scheduler and repair the decision
 paths around them, while a new top takes a few minutes and is repaired as a whole. Its ``[frozen]`` table starts
 from the routed DEF of the 1.1 top and keeps ports, pins, pin order and outline, so that both grades still drop
-into the place of 1.1. The tiles are those of 1.1 and 2.0, rebuilt from the same sources. ``make signoff`` builds
+into the place of 1.1. The tiles are those of 1.1 and 2.0, rebuilt from the same sources.
+
+In both new tops the placer put a few input port registers (of ``op_mask`` and ``seed_tag``) far east, where the
+tree's branches reach registers up to 75 ps after the west ones that clock most port registers. Sign-off bounds
+each port register's arrival at the slow corner to the mean of all of them plus 62.5 ps (55.6 ps at 900 MHz). The
+routed top therefore gets one more step in its final stage (``TOP_PORT_CLOCK_BOUND`` in each grade's make
+include). Every port register whose arrival lies more than the bound less 12 ps past the mean is moved to the
+latest leaf within 40 um that arrives inside that limit, by the ECO stage's script with flow/top/port_clock.tcl as
+its edits. A register clocked earlier launches earlier, so each load of its outputs left with less than 8 ps of
+hold slack gets a delay cell (HB4xp67, about 35 ps at the fast corner) for every 30 ps short. The router then
+reconnects the changed nets, and the flow's extraction, reports and GDS run again. The top of release 1.0 does
+not take this step. ``make signoff`` builds
 releases 1.0 and 1.1 and compares their routed netlists with the released ones, then builds and signs off the
 800 MHz grade (``vred_tile``, ``vred``) and the 900 MHz grade (``vred_tile_900``, ``vred_900``), each top beside the
 own checks on its layout and the reset testbench on its RTL.

@@ -15,6 +15,7 @@ TOP := build/vred_800
 TOP_FLOW := flow/top_800
 TOP_RTL := $(addprefix $(G800)/rtl/,$(filter-out vred_fpadd.sv,$(G800_RTL_NAMES)))
 VIEWS := build/views_800
+TOP_PORT_CLOCK_BOUND := 62.5
 endif
 
 # the grade's copy of the sources: rtl/ and tb/, then the patches

@@ -26,6 +26,7 @@ TOP_SDC := constraints/vred_900.func.sdc
 TOP_SHIFT_SDC := constraints/vred_900.shift.sdc
 TOP_RTL := $(addprefix $(G900)/rtl/,$(filter-out vred_fpadd.sv,$(G900_RTL_NAMES)))
 VIEWS := build/views_900
+TOP_PORT_CLOCK_BOUND := 55.6
 endif
 
 # the grade's copy of the sources: rtl/ and tb/, then the patches of release 1.1 and the grade's

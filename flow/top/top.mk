@@ -91,12 +91,42 @@ $(TOP)/cts.done: $(TOP)/cts.hash
 .PHONY: final-top
 final-top: $(TOP)/final.done
 
+# With TOP_PORT_CLOCK_BOUND (ps) set, the routed top gets one more step: port registers
+# that the tree reaches later than the mean of all of them plus the bound less the margin
+# are moved to a nearby leaf (flow/top/port_clock.tcl, by the ECO stage's script), and the
+# flow's extraction, reports and GDS are run again on the result.
+TOP_PORT_CLOCK_BOUND ?=
+TOP_PORT_CLOCK_MARGIN ?= 12
+TOP_PORT_CLOCK_REACH ?= 20
+TOP_PORT_CLOCK_HOLD ?= 8
+TOP_REPORTS := $(abspath $(TOP))/orfs/reports/asap7/vred/base
+TOP_PORT_CLOCK_INPUTS := $(if $(TOP_PORT_CLOCK_BOUND),flow/top/port_clock.tcl eco/eco.tcl)
+
+define port_clock
+mv $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final_tree.odb
+mv $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final_tree.spef
+$(call layout_script,eco/eco.tcl,$(TOP)/port_clock.log,ECO_THREADS=$(THREADS) \
+  ECO_SLOW_LIBS='$(SLOW_LIBS) $(abspath $(TOP_TILE_LIB)) $(ASAP7_LIB)/fakeregfile_128x64.lib' \
+  ECO_FAST_LIBS='$(FAST_LIBS) $(abspath $(TOP_TILE_FAST_LIB)) $(ASAP7_LIB)/fakeregfile_128x64.lib' \
+  ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=3 ECO_START=$(TOP_RESULTS)/6_final_tree.odb ECO_SDC=$(TOP_RESULTS)/6_final.sdc \
+  ECO_LAYER_RC=$(ASAP7)/setRC.tcl ECO_EDITS=$(abspath flow/top/port_clock.tcl) ECO_REPORTS=$(TOP_REPORTS) \
+  ECO_OUT=$(TOP_RESULTS)/6_1_fill.odb PORT_CLOCK_SPEF=$(TOP_RESULTS)/6_final_tree.spef \
+  PORT_CLOCK_BOUND=$(TOP_PORT_CLOCK_BOUND) PORT_CLOCK_MARGIN=$(TOP_PORT_CLOCK_MARGIN) \
+  PORT_CLOCK_REACH=$(TOP_PORT_CLOCK_REACH) PORT_CLOCK_HOLD=$(TOP_PORT_CLOCK_HOLD) MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7)
+grep "^port clock:" $(TOP)/port_clock.log
+cp $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final_tree.sdc
+rm -f $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds
+$(TOP_FLOW_MAKE) do-6_report do-gds > $(TOP)/port_clock_final.log 2>&1 || (tail -30 $(TOP)/port_clock_final.log; exit 1)
+cp $(TOP_RESULTS)/6_final_tree.sdc $(TOP_RESULTS)/6_final.sdc
+endef
+
 $(TOP)/final.hash: FORCE | $(TOP)/cts.done
-	$(call hash,$(TOP)/cts.done $(TOP_TILE_GDS) tools/post_route.tcl $(addprefix $(TOP_FLOW)/,config.mk layer_rc.tcl),$(FLOW_TOOLS) $(TOP_DONT_USE))
+	$(call hash,$(TOP)/cts.done $(TOP_TILE_GDS) tools/post_route.tcl $(addprefix $(TOP_FLOW)/,config.mk layer_rc.tcl) $(TOP_PORT_CLOCK_INPUTS),$(FLOW_TOOLS) $(TOP_DONT_USE)$(if $(TOP_PORT_CLOCK_BOUND), $(TOP_PORT_CLOCK_BOUND) $(TOP_PORT_CLOCK_MARGIN) $(TOP_PORT_CLOCK_REACH) $(TOP_PORT_CLOCK_HOLD)))
 
 $(TOP)/final.done: $(TOP)/final.hash
 	rm -f $(TOP_RESULTS)/[56]_* $(TOP)/final.def $(TOP)/final.v
 	$(TOP_FLOW_MAKE) -o $(TOP_RESULTS)/4_cts.odb finish > $(TOP)/final.log 2>&1 || (tail -30 $(TOP)/final.log; exit 1)
+	$(if $(TOP_PORT_CLOCK_BOUND),$(port_clock))
 	$(call export_layout,$(TOP_RESULTS)/6_final.odb,$(abspath $(TOP))/final.def,$(abspath $(TOP))/final.v)
 	cp $< $@
 
