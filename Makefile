@@ -199,9 +199,10 @@ check-tools:
 	done
 	@test -d $(FLOW_HOME)/platforms/asap7 || { echo "missing flow scripts in FLOW_HOME"; exit 1; }
 
-# CI runs three streams side by side within the machine's 15 cores: the tiles' sign-off
-# checks, the tops' of both grades, and the 900 MHz grade's layout with the reset checks of
-# its own bench. The mutants and coverage of the top run on the 900 MHz grade, whose RTL
+# CI makes the grades' copies of the sources first, since the streams would race on their
+# hash files, and then runs three streams side by side within the machine's 15 cores: the
+# tiles' sign-off checks, the tops' of both grades, and the 900 MHz grade's layout with the
+# reset checks of its own bench. The mutants and coverage of the top run on the 900 MHz grade, whose RTL
 # differs from the 800 MHz grade's only in the core reset state held for the APB side.
 CI_TILE_JOBS ?= 4
 CI_TOP_JOBS ?= 5
@@ -209,18 +210,17 @@ CI_LAYOUT_THREADS ?= 6
 
 .PHONY: ci ci-tile ci-top ci-layout
 ci: check-tools
+	$(MAKE) g800-copy g900-copy
 	$(MAKE) -j 3 --output-sync=target ci-tile ci-top ci-layout
 	$(MAKE) checks-selftest $(G900_CHECK_VARIABLES)
 
 ci-tile:
-	$(MAKE) g800-copy g900-copy
 	signoff run signoff/vred_tile.toml --only lock,design,bench -j $(CI_TILE_JOBS) --out build/signoff/vred_tile.bench
 	signoff run signoff/vred_tile.toml --only mutants -j $(CI_TILE_JOBS) --out build/signoff/vred_tile.mutants
 	signoff run signoff/vred_tile.toml --only coverage -j $(CI_TILE_JOBS) --out build/signoff/vred_tile.coverage
 	signoff run signoff/vred_tile_900.toml --only lock,design,bench -j $(CI_TILE_JOBS) --out build/signoff/vred_tile_900.bench
 
 ci-top:
-	$(MAKE) g800-copy g900-copy
 	signoff run signoff/vred.toml --only lock,design,bench -j $(CI_TOP_JOBS) --out build/signoff/vred.bench
 	signoff run signoff/vred_900.toml --only lock,design,bench -j $(CI_TOP_JOBS) --out build/signoff/vred_900.bench
 	signoff run signoff/vred_900.toml --only mutants -j $(CI_TOP_JOBS) --out build/signoff/vred_900.mutants
@@ -228,7 +228,6 @@ ci-top:
 
 ci-layout:
 	tests/skid_depth/run.sh 6
-	$(MAKE) g800-copy g900-copy
 	$(MAKE) bench-resets bench-resets-800
 	$(MAKE) final-tile-900 THREADS=$(CI_LAYOUT_THREADS)
 	$(MAKE) GRADE=900 equivalence-tile check-floorplan-tile early-tile THREADS=$(CI_LAYOUT_THREADS)
