@@ -529,6 +529,10 @@ run, the 1.1 timing models differ on 56 of 2,524 pins at each corner, all on pcl
 ``rst_apb_n``, ``scan_en`` and ``scan_out[39]``. The largest change at SS is 69.9 ps, in the setup arc of
 ``apb_pwdata[0]``, whose path now runs through the new gates. No arc of a clk_core port changed.
 
+Releases 1.2 and 2.1 are new layouts of the top in the same outline, pins and pin order, with the tiles of 1.1 and
+2.0. ``make views-800`` and ``make views-900`` write their views into build/views_800/ and build/views_900/, with
+the same files and names as above. What follows for 2.0 holds for 2.1, with the figures of runs/fixes.rst.
+
 Release 2.0 is the 900 MHz grade, a new layout of both levels in the outline and pins of 1.1. ``make views-900``
 writes its views into build/views_900/vred_tile/ and build/views_900/vred/, with the same files and names as
 above, and their manifests name the commit that they were built from (6585769 for the release run). Its sign-off

@@ -19,6 +19,11 @@ ns. Its pins and outline are those of 1.1. It holds the core's reset state for t
 after the release, so that the APB side sees every core reset of 2 cycles or more. Where a bound differs at 900
 MHz, the row gives the 2.0 value beside the other.
 
+Releases 1.2 and 2.1 are the current releases of the two grades. They behave as 1.1 and 2.0 do in everything that
+this document states, and meet two rules that those missed: the latency bound of a lone ordered reduction whose
+seed comes in the cycle of its first beat, and the fresh copy of CTRL after a write during a core reset. Where a
+row names 1.1 or 2.0, it holds for 1.2 or 2.1 as well.
+
 Ports
 -----
 

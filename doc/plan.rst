@@ -1735,9 +1735,9 @@ Sign-off of the grade
 Each level has its own configuration with its locked limits: signoff/vred_tile_900.toml and signoff/vred_900.toml.
 Their ``[frozen]`` tables start from the routed DEF of the same level of release 1.1, rebuilt by make from the 1.1
 sources, and keep ports, pins, pin order and outline, so that sign-off judges the drop-in. The tile's port budgets
-are those above. ``make signoff`` builds releases 1.0 and 1.1 first and compares their routed netlists with the
-released ones, then builds both levels of the grade from the sources to GDS with views and pictures, and signs off
-``vred_tile_900`` and then ``vred_900`` with the own checks on the grade's layout.
+are those above. ``make signoff-900``, the second half of ``make signoff``, builds both levels of the grade from
+the sources to GDS with views and pictures, and signs off ``vred_tile_900`` and then ``vred_900`` with the own
+checks on the grade's layout.
 
 Releases 1.2 and 2.1
 --------------------

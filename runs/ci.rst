@@ -57,3 +57,17 @@ The self-test still read the 800 MHz tile, which the layout stream no longer bui
 layout (dbd7aa2), and a clean clone of dbd7aa2 with an empty home folder passed in 17.1 minutes (1,028 s), beside
 the constraint audit of the 2.0 release run and a DRC draw on ten other cores. The top's mutant draw took 594 s
 at 5 jobs.
+
+Releases 1.2 and 2.1 run the bench checks of both grades: the tile's stream those of ``vred_tile`` (with its
+mutants and coverage) and ``vred_tile_900``, the top's those of ``vred`` and ``vred_900`` (with the 900 MHz top's
+mutants and coverage), and the layout stream the reset bench on both grades' RTL before the 900 MHz layout. The
+first clean clone (9d14b14) failed in 1,392 s, since all three streams made the grades' copies of the sources at
+once and raced on their hash files::
+
+    mv: cannot stat 'build/g800/copy.hash.new': No such file or directory
+    make[1]: *** [Makefile:223: ci-top] Error 2
+
+The other two streams passed, and the layout stream's 900 MHz top came out with the same routed netlist as the
+record run's (SHA-256 of final.v 2f84a2ef...). The copies are now made once before the streams (81f78d1), and a
+clean clone of 81f78d1 with an empty home folder passed in 22.4 minutes (1,346 s), beside the constraint audit of
+the 900 MHz top's sign-off.
