@@ -450,6 +450,57 @@ where the run was routed). Overflow is the global router's total. Cells exclude 
      - 0 (145 of 722 windows)
      - 89,777 cells synthesized, 370.22 x 187.38 um; levels failed (tile run older than the patch)
      - grade900
+   * - 1.2 tile, the 1.1 tile on the 1.2 RTL (599f3ad)
+     - tile
+     - GDS, whole run, record
+     - +42.4 ps
+     - 0
+     - +13.2 ps
+     - 0
+     - 0
+     - 10,182 cells synthesized; SIGNOFF PASS
+     - fixes
+   * - 1.2 top B, fixes of the release (599f3ad)
+     - top
+     - GDS, whole run, record
+     - +92.2 ps
+     - 0
+     - +8.1 ps
+     - 0
+     - 0 (145 of 722 windows, 145 more with seed 1)
+     - 89,967 cells synthesized; clocks failed, port skew 77.3 ps of 62.5
+     - fixes
+   * - 2.1 tile, the 2.0 tile on the 2.1 RTL (e6ccdfd)
+     - tile
+     - GDS, whole run, record
+     - +46.5 ps
+     - 0
+     - +11.3 ps
+     - 0
+     - 0
+     - 10,046 cells synthesized; SIGNOFF PASS
+     - fixes
+   * - 2.1 top C, port clock step (9d14b14)
+     - top
+     - GDS, whole run, record
+     - +66.1 ps
+     - 0
+     - +7.0 ps
+     - 0
+     - 0 (145 of 722 windows)
+     - 90,327 cells synthesized; SIGNOFF PASS, port skew 37.3 ps
+     - fixes
+   * - 1.2 top C, port clock step (81f78d1)
+     - top
+     - GDS, whole run, record
+     - +92.2 ps
+     - 0
+     - +8.1 ps
+     - 0
+     - 0 (145 of 722 windows)
+     - 89,967 cells synthesized; SIGNOFF PASS, port skew 20.6 ps
+     - fixes
 
 Testbench and mutant runs are recorded in bench_and_mutants and seed_bound, and the first synthesis counts in
-first_synthesis. The 1.1 testbench is recorded in eco_bench, and the runs of the 900 MHz grade in grade900.
+first_synthesis. The 1.1 testbench is recorded in eco_bench, the runs of the 900 MHz grade in grade900, and those of releases 1.2
+and 2.1 in fixes.

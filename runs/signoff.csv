@@ -4,37 +4,37 @@ vred,bench_lone_cycles_per_beat,72
 vred,bench_lone_latency_excess_cycles,7
 vred,bench_ordered_beats_per_cycle,1
 vred,bench_tree_beats_per_cycle,0.5
-vred,cell_area_um2,18327.1
+vred,cell_area_um2,18643.2
 vred,core_area_um2,66982.4
 vred,die_area_um2,69372.6
-vred,excepted_endpoints,6710
+vred,excepted_endpoints,6714
 vred,exceptions,22
-vred,hold_slack_ns,0.007507
+vred,hold_slack_ns,0.008105
 vred,max_delays_ns,16.25
 vred,period_ns,1.25
-vred,power_mw,228.188
-vred,setup_slack_ns,0.099482
-vred,synth_cells,89517
-vred,timed_endpoints,121329
-vred,wire_length_um,1.35985e+06
+vred,power_mw,230.903
+vred,setup_slack_ns,0.092207
+vred,synth_cells,89967
+vred,timed_endpoints,121593
+vred,wire_length_um,1.39581e+06
 vred_900,bench_cycles,6685
 vred_900,bench_lone_cycles_per_beat,72
 vred_900,bench_lone_latency_excess_cycles,7
 vred_900,bench_ordered_beats_per_cycle,1
 vred_900,bench_tree_beats_per_cycle,0.5
-vred_900,cell_area_um2,18573.4
+vred_900,cell_area_um2,18254.1
 vred_900,core_area_um2,66982.4
 vred_900,die_area_um2,69372.6
-vred_900,excepted_endpoints,6718
+vred_900,excepted_endpoints,6722
 vred_900,exceptions,22
-vred_900,hold_slack_ns,0.009531
+vred_900,hold_slack_ns,0.00701
 vred_900,max_delays_ns,16.111
 vred_900,period_ns,1.111
-vred_900,power_mw,257.184
-vred_900,setup_slack_ns,0.065366
-vred_900,synth_cells,89777
-vred_900,timed_endpoints,121350
-vred_900,wire_length_um,1.35659e+06
+vred_900,power_mw,254.947
+vred_900,setup_slack_ns,0.066077
+vred_900,synth_cells,90327
+vred_900,timed_endpoints,121614
+vred_900,wire_length_um,1.37097e+06
 vred_eco,bench_cycles,6611
 vred_eco,bench_lone_cycles_per_beat,72
 vred_eco,bench_lone_latency_excess_cycles,7
@@ -65,7 +65,7 @@ vred_tile,excepted_endpoints,0
 vred_tile,exceptions,2
 vred_tile,hold_slack_ns,0.013242
 vred_tile,period_ns,1.25
-vred_tile,power_mw,4.55237
+vred_tile,power_mw,4.53856
 vred_tile,setup_slack_ns,0.042444
 vred_tile,synth_cells,10182
 vred_tile,timed_endpoints,12700
