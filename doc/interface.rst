@@ -465,7 +465,7 @@ row says otherwise. The bounds include one extra cycle at each synchronizer for 
        at most 13 pclk cycles after the first pclk edge that samples ``rst_apb_n`` high (3 to leave reset and
        the CTRL bound of 10), and ``op_ready`` and ``seed_ready`` are 0 from one clk_core cycle later until
        ``ENABLE`` is written 1. While ``rst_apb_n`` is low the core's copy keeps its value. A CTRL write that
-       completed by edge E + 2 of the reset, on which ``apb_pready`` clears, still reaches the core's copy
+       completed by edge E + 2 of the reset, on which ``apb_pready`` clears, may still reach the core's copy
        while ``rst_apb_n`` is low. After both resets the core's copy is 0 from the core's release, since the
        fresh copy carries the APB side's reset value.
 
@@ -566,7 +566,9 @@ the order is free, the testbench must accept either.
    * - Read of a counter while it counts
      - Returns the value before or after the event. The order is free.
    * - CTRL write while the core is in reset
-     - The core takes the written value with its fresh copy after the release.
+     - The core takes the written value with its fresh copy after the release. A write that completes after
+       ``rst_core_n`` rises and before the core leaves reset can miss the fresh copy. It then reaches the core
+       within the CTRL bound.
    * - Two CTRL writes back to back
      - The core ends with the second value within the CTRL bound after the second write.
    * - ``ENABLE`` cleared with reductions in flight
@@ -593,7 +595,7 @@ the order is free, the testbench must accept either.
    * - APB access during an APB reset
      - An access that has not completed by the edge on which ``apb_pready`` clears is abandoned. An ERR clear
        whose request had reached the core may still take effect. A CTRL write that completed by edge E + 2,
-       on which ``apb_pready`` clears, still reaches the core's copy while ``rst_apb_n`` is low.
+       on which ``apb_pready`` clears, may still reach the core's copy while ``rst_apb_n`` is low.
    * - APB access in the first pclk cycle after an APB reset
      - Served, with at most 3 added wait states (see the access times). In 1.1 a write of 1 to ``ENABLE``
        there leaves the ports open from the CTRL bound after it; before that, the copy of the reset value can

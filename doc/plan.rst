@@ -529,7 +529,7 @@ returns the values after reset without an error. The testbench holds the reset f
 grade holds the reset state longer and sees every core reset (section The 900 MHz grade).
 
 After the release the core asks the APB side for a fresh copy of CTRL and keeps ``op_ready`` and ``seed_ready``
-low until it arrives. The copy carries every CTRL write that completed before the release, since a push of CTRL
+low until it arrives. The copy carries every CTRL write that completed before ``rst_core_n`` rose, since a push of CTRL
 that meets the reset waits for the release, and a write that completes while a push waits replaces it (section
 Releases 1.2 and 2.1). A beat or seed offered in the first cycle after the release waits and is then accepted
 normally. The bounds are given in the interface specification, section Access times.
@@ -546,7 +546,7 @@ Software that wants the core to follow the reset value of CTRL must write it aga
 In release 1.1 ``ENABLE`` resets to 0, and the APB side pushes that value to the core once it leaves reset, as it
 would push a write. The core's copy is 0 within the CTRL bound, so ``op_ready`` and ``seed_ready`` fall and stay
 low until software writes ``ENABLE`` = 1. Reductions already accepted are summed and sent, as after a write of 0.
-While ``rst_apb_n`` is low the core keeps its old copy. A CTRL write that completed by edge E + 2 still reaches the
+While ``rst_apb_n`` is low the core keeps its old copy. A CTRL write that completed by edge E + 2 may still reach the
 core's copy while ``rst_apb_n`` is low.
 
 The minimum length is 2 pclk cycles with pclk running. The APB side leaves reset on edge R + 3 of pclk. An access
@@ -1762,8 +1762,7 @@ Fresh copy of CTRL after a core reset
 
 The core takes no push of CTRL while it is in reset, so a push that meets the reset waits and is taken on the
 first cycle after the release. A CTRL write that completes while a push is unacknowledged withdraws it: the request falls for one pclk cycle
-and rises again with the new value. The push that the core takes at its release therefore carries every write that
-completed before. The request stays low for 4 (4.5) clk_core cycles, longer than the core's synchronizer needs, and
+and rises again with the new value. The push that the core takes at its release therefore carries every write that completed before ``rst_core_n`` rose. The request stays low for 4 (4.5) clk_core cycles, longer than the core's synchronizer needs, and
 the data changes only as the request rises again, as for every push. Outside a reset the core takes a push within
 three of its cycles after the request reaches it, and writes complete at most once in two pclk cycles, so a
 withdrawal only meets a push that the core may take as the request falls. The core then holds the old value for
