@@ -90,3 +90,18 @@ drc-coverage-900:
 	$(or $(PYTHON_EXE),python3) flow/drc_coverage.py --def build/vred_900/final.def --list \
 	  --lef build/vred_tile_900/views/vred_tile.lef $(ASAP7)/lef/fakeregfile_128x64.lef \
 	  --drc $(sort $(wildcard runs/drc900/run_*.txt))
+
+# The tile's mean clock insertion from its clock pin at each corner, against the slew at that
+# pin: the figures of the table in the grade's top constraints (tile_insertion), which let the
+# port budgets count the tiles' registers into the mean clock arrival where the tiles are read
+# by their timing views.
+TILE_CLOCK_SLEWS := 0 10 20 30 40 60 80 100
+.PHONY: tile-clock-900
+tile-clock-900: final-tile-900
+	mkdir -p build/vred_tile_900/clock
+	$(foreach corner,SS TT FF,$(call layout_script,flow/tile/clock_insertion.tcl,build/vred_tile_900/clock/$(corner).log,\
+	  CLOCK_CORNER=$(corner) CLOCK_LIBS='$(strip $(call corner_libs,$(corner)))' \
+	  CLOCK_ODB=build/vred_tile_900/orfs/results/asap7/vred_tile/base/6_final.odb \
+	  CLOCK_SPEF=build/vred_tile_900/orfs/results/asap7/vred_tile/base/6_final.spef \
+	  CLOCK_SDC=constraints/vred_tile_900.func.sdc CLOCK_SLEWS='$(TILE_CLOCK_SLEWS)'); \
+	  grep "^tile clock:" build/vred_tile_900/clock/$(corner).log;)
