@@ -33,6 +33,8 @@ CHECK_RESET_NETLIST ?= $(CHECK_TOP_NETLIST)
 
 # bars
 CHECK_SLACK_BAR ?= 0
+# the tiles' mean clock insertion read flat against the constraints' table, where they carry one (ps)
+CHECK_INSERTION_BAR ?= 2
 CHECK_SLVT_SHARE ?= 28
 CHECK_TILE_UTILIZATION ?= 60
 CHECK_TOP_UTILIZATION ?= 54
@@ -93,8 +95,9 @@ mkdir -p $(1)
   CHECK_NETLISTS='$(abspath $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST))' CHECK_TOP=vred \
   CHECK_BLOCK=vred_tile CHECK_BLOCK_COUNT=8 CHECK_MACRO=fakeregfile_128x64 CHECK_SPEF='$(if $(CHECK_TOP_SPEF),$(abspath $(CHECK_TOP_SPEF)))' \
   CHECK_BLOCK_SPEF=$(abspath $(CHECK_TILE_SPEF)) CHECK_SLACK_BAR=$(CHECK_SLACK_BAR) \
+  CHECK_INSERTION_BAR=$(CHECK_INSERTION_BAR) \
   $(call time_flat,checks/flat_timing.tcl,$(1)/$(2)_$(3).log); status=$$?; \
-  grep -h "^ok\|^MISS\|registers of\|^parasitics\|^Error" $(1)/$(2)_$(3).log; \
+  grep -h "^ok\|^MISS\|registers of\|budgets:\|^note\|^parasitics\|^Error" $(1)/$(2)_$(3).log; \
   echo "flat timing, $(3) mode, $(2) corner: $$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }") s"; exit $$status
 endef
 
@@ -178,6 +181,7 @@ checks-selftest: $(CHECK_TILE_DEF) $(CHECK_TILE_NETLIST) $(CHECK_TILE_SITES) $(C
 	python3 checks/bad_inputs.py scan-enable $(CHECK_TILE_NETLIST) $(SELFTEST)/broken_chain.v
 	@failed=0; \
 	$(call must_fail,timing,MISS  setup WNS,checks-top-setup CHECK_SLACK_BAR=1000); \
+	$(if $(filter 900,$(GRADE)),$(call must_fail,insertion,MISS  tile insertion,checks-top-hold CHECK_INSERTION_BAR=-1);) \
 	$(call must_fail,scan,chains do not shift,checks-tile-scan CHECK_TILE_NETLIST=$(SELFTEST)/broken_chain.v); \
 	$(call must_fail,reset,MISS  op_ready,checks-top-reset-rtl CHECK_CORE_RESET_CYCLES=0 CHECK_APB_RESET_CYCLES=0); \
 	$(call must_fail,slices,MISS  slice registers,checks-tile-targets CHECK_TILE_DEF=$(SELFTEST)/moved_slices.def); \

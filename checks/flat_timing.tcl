@@ -1,6 +1,7 @@
 set corner $::env(CHECK_CORNER)
 set mode $::env(CHECK_MODE)
 set bar [expr {[info exists ::env(CHECK_SLACK_BAR)] ? $::env(CHECK_SLACK_BAR) : 0.0}]
+set insertion_bar [expr {[info exists ::env(CHECK_INSERTION_BAR)] ? $::env(CHECK_INSERTION_BAR) : 2.0}]
 set misses 0
 
 proc figure {passed text} {
@@ -106,6 +107,54 @@ if {$mode eq "func"} {
     set high [tcl::mathfunc::max {*}$times]
     puts [format "clk_core registers of %s: %d, insertion delay %.1f to %.1f ps, %s corner" \
       $owner [llength $times] $low $high $corner]
+  }
+
+  # The reference of the clk_core budgets, read flat: the mean of every register's arrival,
+  # midway between early and late, and the register that the constraints chose.
+  puts [format "clk_core budgets: mean clock arrival of all registers %.1f ps, %s corner" \
+    [mean_clock_arrival clk_core] $corner]
+
+  # Where the constraints carry the tiles' mean insertion from their clock pin (the 900 MHz
+  # grade), each tile's figure read flat is held to the table within the bar. Read flat, a
+  # tile's pin has the arrival and slew of the buffer that drives it, before the top's wire,
+  # so the figure is taken from the first cell inside the tile, where that wire ends. The
+  # tile's own wire from its pin to that cell (0.1 ps at FF) is then left out of it.
+  if {[info exists ::tile_insertion]} {
+    set role [dict get {slow slow fast fast} $corner]
+    set table [dict get $::tile_insertion $role]
+    foreach block $blocks {
+      set pin ""
+      foreach load [get_pins -of_objects [get_nets [get_full_name $block]/clk_core]] {
+        if {[get_property $load direction] eq "input" && ![get_property $load is_hierarchical]} {
+          if {$pin ne ""} {
+            error "[get_full_name $block]/clk_core drives more than one cell inside the tile"
+          }
+          set pin $load
+        }
+      }
+      if {$pin eq ""} {
+        error "[get_full_name $block]/clk_core drives no cell inside the tile"
+      }
+      set at_pin [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+      set sum 0.0
+      set count 0
+      foreach register [all_registers -clock clk_core -clock_pins -edge_triggered] {
+        if {[string first "[get_full_name $block]/" [get_full_name $register]] != 0} continue
+        set sum [expr {$sum + ([get_property $register arrival_min_rise] + [get_property $register arrival_max_rise]) / 2.0}]
+        incr count
+      }
+      set slew [expr {([get_property $pin slew_min_rise] + [get_property $pin slew_max_rise]) / 2.0}]
+      foreach {low low_insertion} [lrange $table 0 end-2] {high high_insertion} [lrange $table 2 end] {
+        if {$slew <= $high} break
+      }
+      set listed [expr {$low_insertion + ($slew - $low) * ($high_insertion - $low_insertion) / ($high - $low)}]
+      set measured [expr {$sum / $count - $at_pin}]
+      figure [expr {$count == $::tile_registers && abs($measured - $listed) <= $insertion_bar}] \
+        [format "tile insertion of %s: %d registers, %.1f ps from %s at %.1f ps of slew, the constraints' table %.1f ps (bar %.1f ps), %s corner" \
+        [get_full_name $block] $count $measured [get_full_name $pin] $slew $listed $insertion_bar $corner]
+    }
+  } else {
+    puts "note: the constraints carry no table of the tiles' clock insertion, and none is compared"
   }
 }
 
