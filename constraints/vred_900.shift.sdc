@@ -81,9 +81,13 @@ proc tile_offset {clock words} {
     if {[catch {$scene name} name]} {
       set name $scene
     }
+    # a session of one unnamed corner names it in CORNER_ROLE (the layout's views) or
+    # SIGNOFF_ROLE (sign-off)
     set role $name
-    if {![dict exists $tile_insertion $role] && [llength $scenes] == 1 && [info exists ::env(SIGNOFF_ROLE)]} {
-      set role $::env(SIGNOFF_ROLE)
+    foreach variable {CORNER_ROLE SIGNOFF_ROLE} {
+      if {![dict exists $tile_insertion $role] && [llength $scenes] == 1 && [info exists ::env($variable)]} {
+        set role $::env($variable)
+      }
     }
     if {![dict exists $tile_insertion $role]} {
       error "tile_offset: no tile insertion for the corner of scene $name"

@@ -113,10 +113,10 @@ $(TOP_VIEWS)/vred.lef: $(TOP_VIEWS)/abstract.hash
 	mv $(@D)/work/vred.lef $@
 
 # top: timing views, one corner a session, since with several loaded the fast view gets
-# the slow clock-to-output
+# the slow clock-to-output; CORNER_ROLE names the corner to constraints that need it
 top_timing_view = $(call layout_script,flow/tile/views.tcl,$(TOP_VIEWS)/work/vred_$(1).lib.log, \
   VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_RESULTS)/6_final.spef VIEW_SDC=$(TOP_SDC) \
-  VIEW_LIBS='$(2)' VIEW_LIB=$(TOP_VIEWS)/work/vred_$(1).lib)
+  VIEW_LIBS='$(2)' VIEW_LIB=$(TOP_VIEWS)/work/vred_$(1).lib CORNER_ROLE=$(if $(filter typ,$(1)),typical,$(1)))
 
 $(TOP_VIEWS)/timing.hash: FORCE | $(TOP)/final.done $(TOP_TILE_LIB) $(TOP_TILE_TYP_LIB) $(TOP_TILE_FAST_LIB)
 	$(call hash,$(TOP)/final.done $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_TYP_LIB) $(TOP_TILE_FAST_LIB) \
