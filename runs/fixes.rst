@@ -91,7 +91,8 @@ sign-off setup, hold            +92.2 ps, +8.1 ps           +66.1 ps, +7.0 ps
 
 The own flat run also reads -0.7 ps of hold at the fast corner on ``op_tag[0]`` to ``u_intake.s1_tag[0]`` at
 900 MHz, on the layout before the step as after it. Sign-off reads +7.4 ps on the same path: its launch reference
-arrives at 268.8 ps, the flat run's at 256.4 ps. That miss of the own check is open.
+arrives at 268.8 ps, the flat run's at 256.4 ps. A new 2.1 top from mended constraints repairs that miss (next
+section).
 
 Sign-off
 --------
@@ -125,3 +126,79 @@ grades.
 
 Not checked: the DRC windows beyond the default draw of each top (145 of 722), and ``--seed 1`` on the 800 MHz top
 only before the port clock step; no run with the release bars.
+
+The budgets' reference at 900 MHz
+---------------------------------
+
+The integration notes (Port timing) count every port budget from the mean clock arrival at the registers, the
+tiles' among them. The 2.1 top above missed the own flat check by 0.7 ps of hold at FF. A probe on that layout (a
+laypnr session at FF in func mode, 4 threads, not kept in the project) read the two references of the clk_core
+budgets:
+
+=================================================  ==============================  ==============================
+Reading                                            Registers in the mean           Mean clock arrival, FF
+=================================================  ==============================  ==============================
+flat (own check), tiles as netlists                top, tiles and SRAMs            275.6 ps
+as the layout and sign-off read it, tiles as       the top's own 28,448            286.4 ps
+timing views (``at_mean_arrival``)
+=================================================  ==============================  ==============================
+
+The helper's ``at_mean_arrival`` leaves out the registers of a block read by its timing view, so the layout and
+sign-off counted the budgets from a reference about 11 ps later than the definition, and the layout's hold repair
+left the input paths short by as much. The departure was in the constraints, not in the layout. The 900 MHz
+constraints now take the tiles' registers into the mean where the tiles are read by their views: each at the
+arrival at its tile's clock pin plus the tile's mean insertion from that pin, from a table per corner that
+``make tile-clock-900`` measures on the routed tile (flow/tile/clock_insertion.tcl; 106.4 to 127.3 ps at FF for
+0 to 100 ps of slew at the pin). The least input delay and the greatest output delay of every clk_core port move
+by the reference register's lead over that mean; read flat the lead is 0, so the own check keeps its reference and
+its bars. The 800 MHz constraints are unchanged.
+
+The repair is a new run of the 2.1 top from synthesis, not an ECO: the reference reaches every clk_core port, and
+the layout's own hold repair after the clock tree and after routing then works against it on all 1,794 port
+registers, where an ECO would have padded the paths that the flat check happened to show. On this machine the
+levels had to be rebuilt in any case, and the top took about 12 minutes at 8 threads. ``make final-900
+THREADS=8`` (a942498, and again at e5e6b33 with the same routed netlist and DEF) gave the same synthesized netlist
+size (90,327 cells). The port clock step moved ``u_seed.s1_tag[2]`` from 57.2 to about 16.0 ps over the mean of
+the port registers and added two delay cells on the scan input of ``u_feed1.mask_bits[24]``.
+
+The lead as each reading took it on the new top:
+
+==============================  ============  ============  ============
+Figure                          SS            TT            FF
+==============================  ============  ============  ============
+mean of all registers, flat     433.7 ps                    274.0 ps
+mean of all, sign-off reading   432.8 ps      332.3 ps      274.7 ps
+lead of the reference pin       14.3 ps       13.2 ps       12.7 ps
+==============================  ============  ============  ============
+
+The flat figures are those of ``make checks-900``; the others are printed by the constraints in sign-off's timing
+sessions of the whole run below. The own check's new comparison holds each tile's insertion, read flat from the
+first cell inside the tile, to the table: all eight tiles agree within 0.3 ps at SS and FF. The hand-off
+constraints (``make views-900``) carry the lead of their two-corner session, 14.7 ps, as numbers.
+
+==================================  ==========================  ==========================
+Figure, 2.1 top                     before (9d14b14)            after (e5e6b33)
+==================================  ==========================  ==========================
+own flat hold, FF, both modes       -0.7 ps                     +7.6 ps
+``op_tag[0]`` to ``s1_tag[0]``,     -0.7 ps                     +26.1 ps
+flat hold at FF
+own flat setup, SS                  +41.3 ps                    +36.6 ps
+sign-off setup, hold                +66.1 ps, +7.0 ps           +51.6 ps, +7.3 ps
+port skew SS, TT, FF (bound 55.6)   37.3, 27.8, 22.9 ps         31.8, 22.6, 18.0 ps
+IR drop VDD, VSS                    1.79%, 1.66%                1.79%, 1.66%
+power at TT                         254.9 mW                    255.0 mW
+SLVT share of the top (own check)   3.4%                        1.8%
+==================================  ==========================  ==========================
+
+Sign-off of the new top, at e5e6b33 with 11 jobs and ``--record``, after the tile's run on the same machine::
+
+    SIGNOFF PASS vred_tile_900: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS vred_900: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The top's whole run took 172 minutes, 10,294 s of it in the constraint checks' sessions at SS (exceptions, clocks,
+constrained and sdc, which end together). ``make -k checks-900`` ran beside it and passed: flat timing in both
+modes, the tile comparison above, scan shift through all 4 and 40 chains, outputs known after the power-up
+reset, SLVT, utilization, channels, outline and slices, the self-test (which now also fails the tile comparison
+on a bar of -1 ps), and the reset bench. The DRC deck ran on the default draw of 145 of the top's 722 windows
+with no marker outside the rules that stock blocks break too; the others were not checked.
+

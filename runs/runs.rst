@@ -490,6 +490,16 @@ where the run was routed). Overflow is the global router's total. Cells exclude 
      - 0 (145 of 722 windows)
      - 90,327 cells synthesized; SIGNOFF PASS, port skew 37.3 ps
      - fixes
+   * - 2.1 top D, budgets count the tiles' registers (e5e6b33)
+     - top
+     - GDS, whole run, record
+     - +51.6 ps
+     - 0
+     - +7.3 ps
+     - 0
+     - 0 (145 of 722 windows)
+     - 90,327 cells synthesized; SIGNOFF PASS, port skew 31.8 ps; own flat hold +7.6 ps
+     - fixes
    * - 1.2 top C, port clock step (81f78d1)
      - top
      - GDS, whole run, record

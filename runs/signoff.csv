@@ -22,19 +22,19 @@ vred_900,bench_lone_cycles_per_beat,72
 vred_900,bench_lone_latency_excess_cycles,7
 vred_900,bench_ordered_beats_per_cycle,1
 vred_900,bench_tree_beats_per_cycle,0.5
-vred_900,cell_area_um2,18254.1
+vred_900,cell_area_um2,18329.7
 vred_900,core_area_um2,66982.4
 vred_900,die_area_um2,69372.6
 vred_900,excepted_endpoints,6722
 vred_900,exceptions,22
-vred_900,hold_slack_ns,0.00701
+vred_900,hold_slack_ns,0.007338
 vred_900,max_delays_ns,16.111
 vred_900,period_ns,1.111
-vred_900,power_mw,254.947
-vred_900,setup_slack_ns,0.066077
+vred_900,power_mw,254.981
+vred_900,setup_slack_ns,0.051572
 vred_900,synth_cells,90327
 vred_900,timed_endpoints,121614
-vred_900,wire_length_um,1.37097e+06
+vred_900,wire_length_um,1.37237e+06
 vred_eco,bench_cycles,6611
 vred_eco,bench_lone_cycles_per_beat,72
 vred_eco,bench_lone_latency_excess_cycles,7
