@@ -163,6 +163,17 @@ is the period less the 30 ps of setup uncertainty and the budget. The earliest a
 port. Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output drives 5 fF. These are the functional
 budgets of constraints/vred.func.sdc.
 
+The mean counts every register of the clock, the tiles' among them. Where the tiles are read by their timing
+views, as in a chip-level run, the 900 MHz constraints (constraints/vred_900.func.sdc and .shift.sdc) take each
+tile's registers at the clock arrival at its clock pin plus the tile's mean insertion from that pin, from a table
+of each corner that they carry. Their reference pin is the register nearest the mean of the top's own registers,
+and the least input delay and the greatest output delay of every clk_core port are moved by that register's
+lead over the mean of all. In the 2.1 record run that lead was 12.7 ps at FF and 14.3 ps at SS, and the mean of
+all read this way came within 0.9 ps of the flat reading (274.7 against 274.0 ps at FF, 432.8 against 433.7 ps
+at SS). The hand-off constraints of 2.1 carry the lead of their own session as numbers (-14.7 ps of least input
+delay, +14.7 ps on the greatest output delays), which errs to the safe side at FF. The 800 MHz constraints take
+the register nearest the mean of the top's own registers without that lead.
+
 .. list-table::
    :header-rows: 1
    :widths: 26 10 10 10 44

@@ -1794,7 +1794,17 @@ latest leaf within 40 um that arrives inside that limit, by the ECO stage's scri
 its edits. A register clocked earlier launches earlier, so each load of its outputs left with less than 8 ps of
 hold slack gets a delay cell (HB4xp67, about 35 ps at the fast corner) for every 30 ps short. The router then
 reconnects the changed nets, and the flow's extraction, reports and GDS run again. The top of release 1.0 does
-not take this step. ``make signoff`` builds
+not take this step.
+
+The port budgets count from the mean clock arrival at all of the block's registers, the tiles' among them. The
+sign-off helper's ``at_mean_arrival`` leaves out the registers of a block read by its timing view, so in the layout
+and at sign-off its reference is the register nearest the mean of the top's own registers, which the tiles'
+earlier registers would pull about 13 ps earlier at FF. Against that reference the layout's hold repair leaves
+input paths short by as much. The 900 MHz constraints therefore move the least input delay and the greatest output
+delay of every clk_core port by the reference's lead over the mean of all (``tile_offset``), taken from the
+arrival and slew at each tile's clock pin and a table of the tile's mean insertion from that pin at each corner,
+which ``make tile-clock-900`` measures on the routed tile. Read flat, the lead is 0. The own flat check holds each
+tile's insertion, read flat, to the table. The 800 MHz constraints keep the helper's reference as it is. ``make signoff`` builds
 releases 1.0 and 1.1 and compares their routed netlists with the released ones, then builds and signs off the
 800 MHz grade (``vred_tile``, ``vred``) and the 900 MHz grade (``vred_tile_900``, ``vred_900``), each top beside the
 own checks on its layout and the reset testbench on its RTL.
