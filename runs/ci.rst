@@ -71,3 +71,8 @@ The other two streams passed, and the layout stream's 900 MHz top came out with 
 record run's (SHA-256 of final.v 2f84a2ef...). The copies are now made once before the streams (81f78d1), and a
 clean clone of 81f78d1 with an empty home folder passed in 22.4 minutes (1,346 s), beside the constraint audit of
 the 900 MHz top's sign-off.
+
+A clean clone of 9616b93 (the 900 MHz top from the constraints that count the tiles' registers into the budgets'
+mean) with an empty home folder passed in 42.8 minutes (2,567 s) on this machine, with nothing else running but
+for the first three minutes, in which an aborted clone in another folder was still ending. Its self-test failed
+the new tile comparison on its bad bar, as it must. The run's time was not broken down by stream.
